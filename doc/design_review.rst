@@ -1,0 +1,200 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements in independent passes by
+reviewers who had no part in it and were given only the requirements and the
+plan. They reported only faults that they could show with a failing case. The
+first review produced DR-01 to DR-15 and a second review of the revised plan
+produced DR-16 to DR-18. The fixes below are in the specification.
+
+The testbench runs (``workload``, ``unicast``, ``multicast``, ``config``,
+``full``, ``reset``, ``strobe``, ``gating``, ``random1``, ``random2``) and the
+RTL assertions belong to the regression. A check that belongs to a later stage
+of the flow is marked planned until that stage has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - serious
+     - Stepping B with ``reserve_out15`` set and a 16-copy cell at the head.
+       The run is that one cell, change 1 cuts its count to 0, the head never
+       moves, and ``queue_ready`` stays low for good once the queue fills.
+     - The cut applies only to runs of two or more cells. A lone 16-copy cell
+       is admitted with its interval cut to outputs 0 to 14, so a group of 16
+       copies loses its last copy while the bit is set.
+     - Planned: stepping B testbench run with the bit set and a 16-copy cell
+       at the head (no stall, output 15 idle, 15 copies).
+   * - DR-02
+     - serious
+     - The throughput figures were defined over loads that fill 16 outputs by
+       construction, and 16 copies per slot was claimed for any window. Copy
+       counts 3, 5, 1, 8, 2 sustain 12.7 copies per slot, and a window of 8
+       sustains 8 unicast cells per slot.
+     - Both figures are defined exactly (16 arrivals a slot into an empty
+       queue over 8 slots, and 64 steady slots of a two-copy backlog). Unicast
+       is sustained at ``ADMIT_WINDOW`` cells per slot and runs lose the
+       outputs left at their end, which the unicast and mixed rates record.
+     - ``workload`` run (``cells_per_slot`` and ``copies_per_slot`` against
+       their goal of 16, unicast and mixed rates printed), ``unicast`` run.
+   * - DR-03
+     - minor
+     - The egress header gave 5 bits to destination port and group together.
+     - Group in bits 13:9, copy index in 8:5 and destination port in 3:0.
+     - Header compared with the model in all runs, ``multicast`` run.
+   * - DR-04
+     - minor
+     - A configuration cell first in a run wrote its table entry after the
+       lookups of the cells behind it in the same run, so whether they saw the
+       write depended on the backlog.
+     - A configuration cell is always admitted alone, and its write in cycle
+       31 comes before the next slot's lookups.
+     - ``config`` run (table write followed by cells of that group in the
+       same slot of arrival and in the next).
+   * - DR-05
+     - serious
+     - The stepping B hooks drove nothing in stepping A (run copy total,
+       translator valid bits, table bit 31), so synthesis would delete them
+       and stepping B would need new flip-flops.
+     - The hooks are kept through synthesis, scan and repair. The run total
+       is read through ``LAST_RUN`` (DR-18) and table bit 31 through the
+       configuration read-back.
+     - Planned: check in CI that each hook register exists in the placed
+       design, and the stepping B gate count on the stepping A netlist.
+   * - DR-06
+     - serious
+     - Change 2 as first planned needed at least 33 gates (two per translator
+       for the discard bit, a 16-input OR for the flag, one for the
+       read-back).
+     - Valid bit in a flip-flop with an inverted output, one A21O per
+       translator, flag set from the four tables' read captures. About 24
+       gates.
+     - Planned: gate count of each change on the stepping A netlist before
+       RTL freeze, and again on the stepping B database.
+   * - DR-07
+     - serious
+     - ``rst_n`` asserted 0.2 ns before a table write edge changed the SRAM
+       address and write enable inside the setup window, so a random row was
+       written, and ``out_valid`` fell between clock edges at the fabric.
+     - Reset asserts and releases at clock edges through the synchroniser. A
+       write is made only when cycle 31 is not a reset cycle, and a copy cut
+       by reset ends early.
+     - ``reset`` run (reset in the write cycle and one cycle later, in
+       mid-traffic, tables read back, an access in the first cycle after
+       reset).
+   * - DR-08
+     - serious
+     - A configuration cell owns output 0, so the lookahead read a random
+       entry for it. In stepping B an invalid entry would discard the
+       response and set the flag.
+     - Responses and idle outputs load the idle entry, whose valid bit is set.
+     - ``config`` run from random tables. Planned: stepping B testbench run
+       (responses never discarded, flag clear).
+   * - DR-09
+     - serious
+     - A 160 um spare grid missed all four queue channels (pair pitch
+       317.56 um) and left capture flip-flops about 390 um from a spare. The
+       centre of a grid square was 113 um plus the cluster's spread from each
+       type.
+     - A 140 um pitch (99 um to the square centre, 21 um left for the
+       cluster) and clusters along every macro channel.
+     - Planned: spare coverage script on the routed design, seen to fail on a
+       sparser grid.
+   * - DR-10
+     - minor
+     - A clock gate enabled by this slot's activity alone cut words 24 to 31
+       of a cell whose pipeline runs into the next slot.
+     - Enables cover this slot and the last at each stage's offset, and the
+       valid and start-of-cell flip-flops are not gated.
+     - ``gating`` run (a busy slot followed by an idle one on the same bank
+       and lane).
+   * - DR-11
+     - minor
+     - A change 1 patch written on the running adder compare gave the count
+       register another next state than a netlist change after it, so the
+       register-by-register proof failed.
+     - Each RTL patch is written at the same register boundary as its netlist
+       change.
+     - Planned: equivalence of the stepping B database with the patched RTL.
+   * - DR-12
+     - minor
+     - A ``slot_sync`` in mid-slot realigned the counter, so rows 6 and 7 of
+       that slot's cells were never written and two runs overlapped in the
+       macros.
+     - The counter aligns on the first strobe after reset and then runs free.
+       A misaligned or missing strobe is counted as an error.
+     - ``strobe`` run, RTL assertions on the write-to-read and
+       read-before-overwrite margins.
+   * - DR-13
+     - serious
+     - With tag array, concentrator, ingress registers and bank writers all
+       west of the column, the west strip was at about 70% while the outline
+       was sized for 47%, and the channels were counted as free area.
+     - Running adder and tag array moved to the north-west and south-west
+       corners. Utilization is taken over the core less macros and halos, and
+       each zone is sized and reported at the outline's density.
+     - Planned: zone report of the floorplan script at the first placement,
+       congestion map at global route.
+   * - DR-14
+     - not a fault
+     - The locked cell limit of 62,000 was read as above the sign-off size bar
+       of 1.5 times the planned size.
+     - No change. The locked limit is a ceiling of twice the estimate and the
+       size check allows 1.5 times that setting. The planned size stays
+       31,000.
+     - Planned: cell count of the first synthesis in the runs table.
+   * - DR-15
+     - minor
+     - Utilization was defined one way in the plan and another in the
+       sign-off figure (64% against 47% for the same layout).
+     - The project's figure is defined, and each reported figure says which
+       one it is.
+     - Planned: utilization script, seen to fail on a wrong outline.
+   * - DR-16
+     - serious
+     - ``queue_ready`` had no defined update or sampling cycle, so a full
+       queue could drop cells from compliant ports. With 240 entries in use,
+       16 arrivals and a 16-copy cell at the head, 255 are in use, and a port
+       deciding in cycle 31 still saw the ready high.
+     - The register changes only at the end of cycle 13. Ports sample it in
+       cycle 31, and ingress accepts or drops by that same value.
+     - ``full`` run.
+   * - DR-17
+     - serious
+     - Clock insertion delay had only an upper limit, so hold at the boundary
+       could fail between blocks that each sign off (this block at 1.2 ns,
+       the fabric at 3.0 ns).
+     - One insertion target of 2.5 ns with a tolerance of 0.25 ns at the slow
+       corner (mean over the port registers), below the 3.0 ns cap and stated
+       in the integration notes. The tree is built to it, and the earliest and
+       latest arrival at the port registers are checked at both corners and in
+       both steppings.
+     - Planned: insertion-delay script after the clock tree.
+   * - DR-18
+     - minor
+     - Stepping B change 1 made the copies-sent counter wrong. It counted the
+       registered run total, which stays at 16 when change 1 holds a cell back
+       or cuts a lone cell to 15 copies.
+     - ``COPIES_SENT`` counts ``out_soc`` at the output registers, the copies
+       that actually leave. The registered total stays for change 1's test
+       for 16 and is read through ``LAST_RUN``.
+     - ``config`` run (counter read back against the model).
+
+The review also worked through and found sound the concentrator tags against
+Theorem 2 of *Nonblocking properties of banyan networks in ATM switch design*
+(section 1) for 5 arrivals with the tail at 14, the bank and row mapping with
+pointer wrap, the 4-cycle macro schedule against 16 arrivals and 16
+departures, the read-before-overwrite window for a read start from cycle 14 to
+42, the broadcast banyan with the head wrapping past bank 15, the 9-cycle read
+to header path, the SRAM access times, the ready threshold of 240, the pin
+counts of 289 west, 288 east and 38 north, the port slacks, and the equality
+of change 1's count cut with a 15-copy limit for runs of two or more cells.
+The RTL asserts the non-blocking property in each network element and both
+queue margins in all runs.

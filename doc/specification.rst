@@ -1,0 +1,670 @@
+=================================
+Whitecap-CN copy network
+=================================
+
+The design
+==========
+
+The copy network is the multicast stage of a 16-port ATM cell switch. It takes
+up to 16 cells per 32-cycle slot from the ingress port blocks, holds them in
+one shared queue of 256 cells, and sends up to 16 copies per slot to the
+point-to-point routing fabric. A cyclic running adder admits a run of cells
+from the queue head whose copy counts fit the 16 outputs, a broadcast banyan
+fans each admitted cell out to a run of consecutive outputs, and a translator
+on each output rewrites the header of its copy from a table indexed by
+multicast group and copy index. Configuration cells travel the same path and
+are executed at output 0.
+
+The block is built in IHP SG13G2 for 117.5 MHz (8.51 ns) at the slow corner,
+as one flat level named ``copynet``. The planned size is about 31,000 placed
+cells and 12 SRAM macros. The block is not partitioned, because a flat block
+of this size places and routes in minutes and a partition boundary would cut
+the banyan shuffles, which are the widest buses in the block. Stepping B is a
+metal-only change of stepping A.
+
+Pins, formats, registers and the cycle timing seen at the pins are given in
+the interface specification (``interface.rst``). This document gives the
+structure behind them and derives the sizes and margins.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Unit
+     - Modules
+     - Function
+   * - ingress
+     - ``cn_ingress``
+     - input registers, slot counter, arrival mask and rank, protocol error counts
+   * - concentrator
+     - ``cn_concentrator``, ``cn_concentrator_element``
+     - 16x16 inverse banyan, 4 stages, self-routing on the bank tag
+   * - queue
+     - ``cn_queue``, ``cn_bank_writer``, ``cn_bank_reader``, ``cn_tag_array``
+     - head and tail, bank writers, 8 queue macros, read capture and
+       serializers, tag array, ``queue_ready``
+   * - running adder
+     - ``cn_running_adder``
+     - window, prefix sums, admission, intervals, copy index and table address
+       per output
+   * - broadcast banyan
+     - ``cn_banyan``, ``cn_banyan_element``
+     - 4 stages of 8 elements, self-routing on the interval in word 0
+   * - tables
+     - ``cn_table`` (4 instances)
+     - one 512x32 macro each, lookup and configuration schedule
+   * - translators
+     - ``cn_translator`` (16 instances)
+     - entry register, header rebuild, VPI/VCI rewrite, HEC
+   * - configuration
+     - ``cn_config``
+     - decodes configuration cells at output 0, register bus, responses
+   * - wrappers
+     - ``cn_sram_queue``, ``cn_sram_table``, ``cn_clock_gate``,
+       ``cn_clock_mux``, ``cn_reset_sync``
+     - the only modules that name kit cells or macros
+
+Networks
+========
+
+The scheme is the shared input queue with a cyclic running adder and a
+broadcast banyan of *Nonblocking properties of banyan networks in ATM switch
+design*. Both networks are banyans and block for general traffic. They are
+used only with the input and output patterns for which that paper proves them
+non-blocking, so neither needs the extra planes that a network non-blocking
+for every pattern would need (the parallel Beneš arrangement of *Analytical
+Examples of Multi-stage Non-blocking ATM Switching Networks*, section 3.1).
+
+The concentrator is an inverse omega network. Its input line is the port
+number and its routing tag is the bank, computed as the queue tail plus the
+rank of the arrival among the accepted ports of the slot, modulo 16. The
+active inputs are therefore in increasing order and their outputs are
+consecutive modulo 16, which is the condition of Theorem 2 in section 1. The
+shared queue built from it, a global FIFO over 16 interleaved banks with head
+and tail pointers, is the shared input queue of section 2. Consecutive
+addresses lie in different banks, so the arrivals of one slot are written in
+parallel.
+
+The broadcast banyan is an omega network of copying elements. Its input line
+is the bank of the queue entry, and an admitted run is a sequence of
+consecutive entries, so its inputs are consecutive modulo 16 from the head's
+bank. The running adder gives the cells of a run disjoint intervals in
+increasing order from output 0, so the output sets are monotone. This is the
+condition of Corollary 2 in section 1, and the combination of shared queue,
+cyclic running adder and broadcast banyan is the copy network of section 3.
+Because the adder counts from the queue head rather than from a fixed port,
+service is fair across ports without a second network.
+
+Line numbers run from 0 to 15, with rotl(x) = {x[2:0], x[3]} and
+rotr(x) = {x[0], x[3:1]}. A concentrator element at stage k (k = 0 to 3)
+joins lines 2i and 2i+1 and sends a cell to line 2i + tag[k], routing least
+significant bit first, and line x moves to rotr(x) after each stage. In the
+broadcast banyan line x moves to rotl(x) before each stage, and an element at
+stage k tests bit b = 3 - k of the interval [s, e] in word 0. When s[b]
+equals e[b] the cell goes to line 2i + s[b] unchanged. Otherwise it is
+copied, the upper output getting [s, {s[3:b+1], 0, 1...1}] and the lower
+output [{e[3:b+1], 1, 0...0}, e]. After four stages each copy has s = e =
+its output number. The concentrator was checked exhaustively for all arrival
+masks and tails, and the RTL asserts in each element of both networks that no
+two cells meet at one output.
+
+Sizes
+=====
+
+Queue and tables
+----------------
+
+A cell is 32 words of 16 bits (512 bits), which is 8 rows of a 64-bit macro.
+The queue holds 256 entries in 16 banks of 16 entries, entry e lying in bank
+e mod 16 at entry row e div 16. Banks 2m and 2m+1 share queue macro m
+(RM_IHPSG13_1P_256x64_c2_bm_bist), addressed by {bank bit 0, entry row[3:0],
+cell row[2:0]}, so 2 x 16 x 8 = 256 macro rows fill each macro. Eight macros
+hold the 256 entries, which is 16 slots of full arrivals.
+
+Copy count, group and configuration flag of each entry (10 bits) are held in
+flip-flops in the tag array, 16 banks of 16 entries, so that the running
+adder can read the whole window in one cycle.
+
+A table (RM_IHPSG13_1P_512x32_c2_bm_bist) holds 32 groups of 16 copies. One
+table can make one lookup a cycle, and the lookahead has four cycles, so four
+replicas are needed for 16 outputs. Table t serves outputs 4t to 4t+3.
+
+Macro schedule
+--------------
+
+Each queue macro repeats a 4-cycle schedule, writing the even bank when
+c mod 4 = 0, the odd bank at 1, reading the even bank at 2 and the odd bank
+at 3. Each bank thus has 8 write and 8 read cycles per slot. The arrivals of
+one slot go to consecutive entries, so at most one arrival goes to each bank,
+and one cell is exactly the 8 rows a bank can write in a slot. A run is also
+a sequence of consecutive entries, so each bank is read for at most one cell
+per slot, in its 8 read cycles. Sixteen arrivals and sixteen departures per
+slot therefore use all macro cycles without contention.
+
+Read start and margins
+----------------------
+
+Word w of an arrival leaves the concentrator in cycle 7 + w, so row r (words
+4r to 4r+3) is complete in its bank writer by cycle 11 + 4r and is written in
+cycle 12 + 4r (even bank) or 13 + 4r (odd bank). The run is registered at the
+end of cycle 11 and its read addresses are decoded by cycle 13. The read start
+R, the cycle in which row 0 of an even bank is read, must meet three
+conditions:
+
+* R mod 4 = 2, the even-bank read phase.
+* R >= 14, because the run is not known earlier. This also puts each read
+  after the write of its row (12 + 4r < R + 4r).
+* R + 4r < 44 + 4r, so that row r is read before the next slot's arrivals can
+  overwrite the freed entry in cycle 44 + 4r. This gives R <= 42.
+
+R = 18 is chosen, the read start that puts the copy header on the pins in
+cycle 27 with the 9-cycle path below. All rows then have the same margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row r
+     - Write even / odd
+     - Read even / odd
+     - Write to read
+     - Next write
+     - Read before overwrite
+   * - 0
+     - 12 / 13
+     - 18 / 19
+     - 6
+     - 44 / 45
+     - 26
+   * - 1
+     - 16 / 17
+     - 22 / 23
+     - 6
+     - 48 / 49
+     - 26
+   * - 2
+     - 20 / 21
+     - 26 / 27
+     - 6
+     - 52 / 53
+     - 26
+   * - 3
+     - 24 / 25
+     - 30 / 31
+     - 6
+     - 56 / 57
+     - 26
+   * - 4
+     - 28 / 29
+     - 34 / 35
+     - 6
+     - 60 / 61
+     - 26
+   * - 5
+     - 32 / 33
+     - 38 / 39
+     - 6
+     - 64 / 65
+     - 26
+   * - 6
+     - 36 / 37
+     - 42 / 43
+     - 6
+     - 68 / 69
+     - 26
+   * - 7
+     - 40 / 41
+     - 46 / 47
+     - 6
+     - 72 / 73
+     - 26
+
+Cycle numbers above 31 fall in the next slot. The RTL asserts both margins.
+
+Read to header
+--------------
+
+From the start of a queue read to the copy header at the east pins takes 9
+cycles, through 8 registers. The macro is read in cycle 18 and its output is
+captured by a flip-flop at the macro pin at the end of cycle 19. A serializer
+register follows, and the lane register holds word 0 with the interval in
+cycle 22. The odd bank is read one cycle later and skips the serializer stage,
+so both banks meet at the lane register. The four banyan stages take cycles 23
+to 26 and the translator's output register drives the pins in cycle 27. The
+translator makes no lookup on this path, because its entry was read ahead in
+cycles 20 to 23 from the copy index that the running adder decoded (output
+number minus the interval start of the cell that owns the output).
+
+Ready threshold
+---------------
+
+``queue_ready`` decides whether the next slot's arrivals are accepted, and up
+to 16 can arrive. The register is high when at most 256 - 16 = 240 entries are
+in use after the slot's arrivals and admission, so an accepted slot cannot
+overflow the queue. A non-empty queue admits at least one cell per slot,
+because any cell fits the 16 outputs alone. A larger threshold could lose
+cells and a smaller one would waste queue. The worst case is 240 entries in
+use, 16 arrivals and a head cell of 16 copies, which leaves 255 in use and
+turns the ready low for the following slot. The register is updated only at
+the end of cycle 13 and is sampled by the ports in cycle 31, and the block
+accepts or drops by that same value.
+
+Slot pipeline
+=============
+
+Cycle 0 is the ``slot_sync`` cycle at the pins. Numbers above 31 fall in the
+next slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - 0
+     - word 0 of the arrivals at the pins, ``slot_sync``
+   * - 1
+     - input registers
+   * - 2
+     - arrival mask and rank (count of lower accepted ports) registered
+   * - 3
+     - bank tag (tail plus rank, modulo 16) written into word 0 [3:0]
+   * - 4 to 7
+     - concentrator stages 1 to 4, word w at its output in cycle 7 + w
+   * - 8
+     - word 0 in the bank writer, tag array written at the end of the cycle
+   * - 9
+     - window fetched from the tag array
+   * - 10
+     - prefix sums
+   * - 11
+     - admission, run length and run copy total registered
+   * - 12 to 13
+     - intervals, owner of each output, copy index and table address decoded
+       from the run length
+   * - 13
+     - ``queue_ready`` updated at the end of the cycle
+   * - 12 + 4r, 13 + 4r
+     - row r written to the even and odd bank
+   * - 18 + 4r, 19 + 4r
+     - row r read from the even and odd bank
+   * - 20 + i
+     - table t looks up output 4t + i, captured at the end of 21 + i
+   * - 22 + w
+     - lane output word w, interval in word 0
+   * - 23 to 26
+     - banyan stages 1 to 4, word w at the banyan output in cycle 26 + w
+   * - 27 + w
+     - translator output register, word w on the pins
+   * - 29
+     - configuration table read
+   * - 31
+     - configuration table write (all replicas) and register write
+
+Running adder
+=============
+
+The window is the first ``ADMIT_WINDOW`` entries from the head, taken after
+the slot's accepted arrivals have joined the queue. An entry is present when it
+is in use, and the entries beyond the tail are absent. The run is the longest
+prefix of the window in which all cells are present and the running sum of
+copies stays at or below 16. A configuration cell at the head is admitted
+alone, as a run of one cell with one copy, and a configuration cell at any
+later position ends the run before it. A configuration cell therefore always
+leaves on output 0, and the cells behind it see its effect. An empty queue
+gives an empty run. Cell j of the run is given the interval [s_j, e_j], with
+s_0 = 0, s_(j+1) = e_j + 1 and e_j = s_j + copies_j - 1. The head advances
+by the run length and the entries are free at once. The running adder uses
+several registered cycles (9 to 13) within the slot, and no multicycle
+exception is planned.
+
+``ADMIT_WINDOW`` is the sizing parameter, planned at 16 and legal from 8 to
+16. It bounds the cells per run, while the outputs stay 16. It sets the size
+of the window fetch and of the prefix adder, so it moves the cell count more
+than any other choice.
+
+Throughput
+----------
+
+Cells are admitted whole, so the outputs left over at the end of a run are
+lost for that slot. The block is held to two figures, and both must reach 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Figure
+     - Definition
+     - Derivation
+   * - ``cells_per_slot``
+     - mean cells accepted per slot over 8 slots of 16 arrivals per slot into
+       an empty queue
+     - at most 8 x 16 = 128 entries are in use, below 240, so every arrival
+       is accepted (16 for any window)
+   * - ``copies_per_slot``
+     - mean copies per slot over 64 slots of steady state, after 32 slots of
+       warm-up, with a backlog of two-copy cells that never empties
+     - each run is 8 cells of 2 copies, which fits any window of 8 or more
+       (16)
+
+The two-copy figure is the reason for the lower bound of 8 on the window.
+Unicast traffic is sustained at ``ADMIT_WINDOW`` cells per slot, so a window
+of 8 carries 8 unicast cells per slot. Mixed copy counts lose the outputs left
+over at run boundaries. A backlog repeating the copy counts 3, 5, 1, 8, 2
+gives runs of 9 (3, 5, 1), 13 (8, 2, 3) and 16 (5, 1, 8, 2) copies, which
+take 10 cells, two periods of 19 copies, in 3 slots. It sustains 38 / 3 =
+12.7 copies per slot for any legal window. The workload run prints both rates
+for the record.
+
+Reset and slot alignment
+========================
+
+``rst_n`` is sampled at each rising edge of ``clk`` by a two-stage
+synchroniser (``cn_reset_sync``), so the internal reset asserts and releases
+only at clock edges and no register, SRAM control or output changes between
+edges. The clock runs during reset. Reset empties the queue, clears the
+pointers, counters and registers, and ends an outgoing copy at once, so the
+fabric sees a short cell and drops it. A table write that is pending, or due
+in a reset cycle, is not made. The SRAM contents are not reset, so table
+entries survive ``rst_n``. ``A_MEN`` of all macros is held low in reset.
+
+After reset the slot counter is unaligned. The first ``slot_sync`` in a cycle
+out of reset aligns it, and the counter then runs free. It is not realigned
+in mid-slot, because that would break the macro schedule and leave rows of
+cells unwritten. ``queue_ready`` and the outputs stay low until alignment.
+Arrivals in the aligning slot are dropped and counted, and ``queue_ready``
+first rises at the end of cycle 13 of the aligning slot.
+
+Errors
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Handling
+   * - cell offered while ``queue_ready`` was low
+     - dropped and counted in ``CELLS_DROPPED``
+   * - ``slot_sync`` high in cycles 1 to 31
+     - ignored by the counter and counted as misaligned
+   * - ``slot_sync`` low in cycle 0
+     - the slot runs as usual and is counted as missing
+   * - ``in_soc`` unequal to ``in_valid`` in cycle 0
+     - counted as a start fault, and no cell is offered on that port
+   * - ``in_soc`` high in cycles 1 to 31
+     - counted as a start fault, and no cell is started
+   * - ``in_valid`` low inside an accepted cell
+     - the word is stored as received and the cycle is counted
+
+Counting starts at alignment. The counters and their timing are given in the
+interface specification.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - 8.51 ns
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40 ns (25 MHz)
+     - shift
+
+Mode func has ``test_mode`` = 0 and ``scan_en`` = 0, and mode shift has both
+at 1. The two clocks are never active together. ``cn_clock_mux`` selects
+``scan_clk`` when ``test_mode`` is 1, and its output is the root of the one
+clock tree. The clock enters at the north edge and reaches each macro channel
+from both ends.
+
+The tree is built to an insertion delay of 2.5 ns with a tolerance of 0.25 ns
+at the slow corner, taken as the mean over the port registers. The limit is
+3.0 ns and the skew limit is 0.6 ns, in both steppings. The neighbouring
+blocks build to the same target, so cells cross between blocks
+system-synchronously, and the target is stated in the integration notes. The
+earliest and latest clock arrival at the port registers are checked at both
+corners and in both steppings.
+
+Clock gates (``cn_clock_gate`` on sg13g2_slgcp_1, test enable on ``scan_en``)
+switch the bank writers, the tag array banks, the serializers and idle lanes.
+A cell's pipeline crosses the slot boundary (a bank writer is busy from cycle
+8 to cycle 41), so each enable covers this slot's and the last slot's activity
+at its stage's offset. The valid and start-of-cell flip-flops are not gated.
+
+In mode shift ``test_mode`` bypasses the reset synchroniser, so the reset is
+controlled from the pin, and ``A_MEN`` is held low so that shifting does not
+disturb the SRAM contents.
+
+Scan
+====
+
+The design has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The
+flip-flops are swapped for scan flip-flops after the floorplan and the chains
+are stitched by location after the first global placement, so their lengths
+follow from the flip-flop count of the first synthesis. The spare flip-flops
+are in the chains. No chain ends on the first stage of the reset
+synchroniser, to avoid a port driven by a flip-flop that can go metastable in
+func mode. ``scan_en`` gets a buffer tree. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied low.
+
+Budgets
+=======
+
+At the slow corner (1.08 V, 125 °C) a register-to-register path has 8.51 ns less 0.26 ns of
+setup uncertainty, with 5% derate on cells and nets. Hold uncertainty is
+50 ps. A queue macro reads in 5.2 ns and a table in 6.4 ns after the clock at
+the slow corner, which leaves about 2.5 ns and 1.2 ns after derate, so each
+``A_DOUT`` bit goes straight into a flip-flop placed at its pin. The first
+banyan stage crosses about half the queue column (about 700 um) with one 2:1
+select in the cycle. The SRAM data and address inputs need about 1.0 ns of
+hold at the slow corner and 0.4 ns at the fast one, so about 700 macro inputs
+get delay cells, placed in the channels.
+
+Port budgets count from the mean clock arrival at the port registers. A
+port path is one flip-flop at the pin and at most a buffer, estimated below
+1.0 ns at the slow corner, which gives the planned slacks below. Measured
+slacks are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside (period - budget - 0.26)
+     - Planned slack (estimate)
+   * - ``in_*``
+     - input 3.4 ns
+     - 4.85 ns
+     - 3.8 ns or more
+   * - ``slot_sync``
+     - input 3.8 ns
+     - 4.45 ns
+     - 3.4 ns or more
+   * - ``queue_ready``
+     - output 4.6 ns
+     - 3.65 ns
+     - 2.6 ns or more
+   * - ``out_*``
+     - output 3.0 ns
+     - 5.25 ns
+     - 4.2 ns or more
+   * - ``scan_in``, ``scan_out``
+     - 16 ns on 40 ns
+     - 23.74 ns
+     - 22.7 ns or more
+
+``rst_n`` is asynchronous, and its path to the first synchroniser stage is
+bounded at 8.51 ns. Inputs are driven by sg13g2_buf_4 or weaker and each
+port sees a load of at least 10 fF.
+
+The cell estimate is 31,000. The locked cell limit of 62,000 is a ceiling of
+twice the estimate, and the sign-off size check allows 1.5 times that setting.
+Static IR drop of the block is at most 2% per rail.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle, taller than wide at 1:1.4, fixed at RTL freeze.
+Utilization is the standard-cell area (scan flip-flops, spare and tie cells
+included, fill excluded) over the core area less the macros and their
+keep-out halos, and the core is sized so that it is 47% at the floorplan.
+Sign-off's ``utilisation_pct`` counts the macros too and reads higher, so each
+reported figure says which one it is.
+
+With A_std the standard-cell area, w x l the size of each macro, h the halo
+width and m the margin between core and die, the core area and the die width
+W are
+
+.. math::
+
+   A_{core} = \frac{A_{std}}{0.47} + \sum_{macros} (w + 2h)(l + 2h)
+
+   W = \frac{4.8\,m + \sqrt{0.64\,m^2 + 5.6\,A_{core}}}{2.8}, \qquad H = 1.4\,W
+
+which solves (W - 2m)(1.4W - 2m) = A_core. The macros themselves take
+8 x 784.48 x 118.78 + 4 x 416.64 x 191.34 um², that is 1,064,324 um².
+A_std is taken from the first synthesis with scan replacement and spare cells
+added, and h and m are the settings of the floorplan script. The die size
+follows from the formula once those figures exist.
+
+The queue column and the tables set a lower bound. The column is 4 x 317.56 =
+1270.24 um tall and one table lies above and one below it (191.34 um each), so
+the core must be at least 1652.92 um tall plus the gaps that hold the table
+capture registers, which makes the core at least 1181 um wide at the same
+aspect ratio. If the outline from the
+first synthesis cannot hold this column, the floorplan is redesigned before
+placement runs go on.
+
+Placement
+---------
+
+The eight queue macros form a column in the middle of the die, in four pairs.
+The two macros of a pair face an 80 um channel with their pin edges, the upper
+one placed R0 and the lower one MX, and pairs meet back to back at a pitch of
+317.56 um. The capture flip-flops and the SRAM input hold buffers are placed in
+the channels under their pins. The ingress registers, the concentrator and the
+bank writers lie west of the column in port order, and the serializers and the
+broadcast banyan lie east of it. Tables T0 and T1 (outputs 0 to 7) are placed
+north of the column with their pins facing south (R0), and T2 and T3 south of
+it with their pins facing north (MX), all toward the east. The translators and
+output registers lie along the east edge. The running adder and the tag array
+take the north-west and south-west corners beside the tables, so that the west
+strip holds only the ingress path, and ``cn_config`` sits beside translator 0
+in the north-east. Each zone is sized from the units it holds at the outline's
+density, and the floorplan script reports the density of each zone.
+
+Macros are placed R0 or MX only, so that their Metal4 supply pins stay
+vertical and the Metal5 straps cross them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``in_data``, ``in_valid``, ``in_soc``, ``queue_ready`` (middle)
+     - 256 + 16 + 16 + 1 = 289
+   * - east
+     - ``out_data``, ``out_valid``, ``out_soc``
+     - 256 + 16 + 16 = 288
+   * - north
+     - ``clk``, ``scan_clk``, ``rst_n``, ``slot_sync``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 6 + 16 + 16 = 38
+
+Port 0 and output 0 sit at the north end of their edges and the other ports
+follow in order.
+
+Layers and power grid
+---------------------
+
+Signals route on Metal1 to Metal5 and TopMetal1. The grid uses Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps, which carry the
+block's supply pins. TopMetal2 belongs to the chip. The block is fed where the
+chip's TopMetal2 straps cross the TopMetal1 pins, at a pitch that the
+integration notes state as a requirement on the chip. The 2% IR-drop limit
+covers the block's grid from those pins, and the chip's drop adds to it.
+
+Spare cells
+-----------
+
+Spare cells are placed in compact clusters, about 2% of the standard-cell
+area. Each cluster holds all spare types (at least inverter, buffer, NAND2,
+NOR2, AND2, OR2, NAND2B, A21OI, O21AI, XOR2, MUX2, A21O and tie cells) and one
+scan flip-flop, which is placed before the clock tree, clocked by a leaf of
+it and stitched into a scan chain. Clusters near the translators carry extra
+A21O cells for stepping B.
+
+No cell centre may be farther than 120 um from a spare of each type. On a
+square grid of pitch p the farthest point from a cluster is the centre of a
+grid square, p / √2 away, and a cluster of radius s adds s, so
+p / √2 + s <= 120 um. A pitch of 140 um gives 99 um and leaves 21 um for the
+cluster radius. Grid points that fall on a macro are lost, so further
+clusters are placed along each macro channel at the same pitch. A cell in an
+80 um channel is then at most √(70² + 40²) = 81 um from a channel cluster.
+Coverage is measured on the routed design.
+
+Stepping B
+==========
+
+Stepping B makes two changes, each a script on stepping A's routed database
+that rewires spare cells only, at most 30 gates, with no cell added or moved
+and the clock tree as built.
+
+Change 1 frees output 15 for the neighbour's OAM cell insertion. While
+``reserve_out15`` is set, a run whose copy total is 16 and which has at least
+two cells has its count cut by one, so its last cell waits for the next slot.
+For such runs this is the same as a limit of 15 copies. A lone cell of 16
+copies is still admitted, with its interval cut to outputs 0 to 14, so the
+queue never stalls, and a group of 16 copies loses its last copy (copy index
+15) while the bit is set. The estimate is about 16 gates.
+
+Change 2 sets the discard bit of a copy whose table entry is invalid, with one
+A21O per translator on the inverted output of the valid flip-flop. It sets a
+sticky status flag (``STATUS[0]``) in a spare flip-flop from bit 31 of the four
+tables' read captures on lookups for data copies. Idle outputs and
+configuration responses load the idle entry, whose valid bit is set, so a
+response is not discarded and does not set the flag. The estimate is about 24
+gates.
+
+Stepping A keeps the hooks that these changes need, through synthesis, scan
+insertion and repair:
+
+* ``reserve_out15`` in the running adder's register block, written and read
+  back, with no effect.
+* The run length and run copy total registers. All lanes, intervals and output
+  controls of the slot is decoded from the length, and the total is read
+  through ``LAST_RUN``.
+* The whole table entry in each translator, the valid bit in a flip-flop with
+  both outputs (sg13g2_sdfrbp_1).
+* Bit 31 in the tables' read capture registers, used by the configuration
+  read-back.
+* The reserved bit ``STATUS[0]``, which reads 0.
+
+``COPIES_SENT`` counts ``out_soc`` at the output registers, the copies that
+actually leave, so it stays right when change 1 cuts a lone cell's interval
+without changing the registered total.
+
+Both gate counts are made on stepping A's netlist before RTL freeze. The RTL
+changes stand as patches in ``eco/``, each written at the same register
+boundary as its netlist change so that the register-by-register proof holds.
+Stepping B is proved equal to the patched RTL, signed off to the same limits,
+and compared with stepping A layer by layer, with no difference allowed below
+Metal1.
