@@ -1,0 +1,75 @@
+module cn_tag_array
+  import cn_pkg::*;
+#(
+  parameter int ADMIT_WINDOW = 16
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [4:0]                slot_cycle,
+  input  logic                      slot_aligned,
+  input  logic [15:0]               tag_write,
+  input  logic [16*4-1:0]           tag_row,
+  input  logic [16*10-1:0]          tag_entry,
+  input  logic [7:0]                head,
+  input  logic [8:0]                used,
+  output logic [ADMIT_WINDOW-1:0]   win_present,
+  output logic [ADMIT_WINDOW-1:0]   win_config,
+  output logic [ADMIT_WINDOW*4-1:0] win_copies_m1,
+  output logic [ADMIT_WINDOW*5-1:0] win_group
+);
+
+  localparam int W = ADMIT_WINDOW;
+
+  // entry: configuration flag, group, copies minus 1
+  logic [9:0] bank_entry [16];
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    logic bank_clk;
+    logic [9:0] entry [16];
+    logic [3:0] offset;
+    logic [3:0] row;
+
+    cn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      entry[tag_row[4*b +: 4]] <= tag_entry[10*b +: 10];
+    end
+
+    // the window's entry in this bank
+    assign offset = 4'(b) - head[3:0];
+    assign row = 4'((head + {4'd0, offset}) >> 4);
+    assign bank_entry[b] = entry[row];
+  end
+
+  // rotate to window order
+  logic [9:0] window_entry [W];
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      window_entry[j] = bank_entry[4'(head[3:0] + 4'(j))];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_present <= '0;
+      win_config <= '0;
+      win_copies_m1 <= '0;
+      win_group <= '0;
+    end else if (slot_aligned && slot_cycle == CYCLE_WINDOW) begin
+      for (int j = 0; j < W; j++) begin
+        win_present[j] <= 9'(j) < used;
+        win_config[j] <= window_entry[j][9];
+        win_group[5*j +: 5] <= window_entry[j][8:4];
+        win_copies_m1[4*j +: 4] <= window_entry[j][3:0];
+      end
+    end
+  end
+
+endmodule
