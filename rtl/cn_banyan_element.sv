@@ -68,17 +68,25 @@ module cn_banyan_element #(
     end
   end
 
-  // output registers, cells never meet
+  // output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= '0;
       out_soc <= '0;
     end else begin
       for (int y = 0; y < 2; y++) begin
-        assert (!(select[y][0] && select[y][1]))
-          else $error("banyan stage %0d: two cells meet at output %0d", STAGE, y);
         out_valid[y] <= |select[y];
         out_soc[y] <= |(select[y] & in_soc);
+      end
+    end
+  end
+
+  // checked only once the reset is known to be released
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int y = 0; y < 2; y++) begin
+        assert (!(select[y][0] && select[y][1]))
+          else $error("banyan stage %0d: two cells meet at output %0d", STAGE, y);
       end
     end
   end
