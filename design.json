@@ -31,7 +31,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -61,7 +61,8 @@
       "+test=strobe",
       "+test=gating",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -430,12 +430,19 @@ class CopyNet:
     CONFIG_WRITE = 31
     RESET_LAG = 2
 
-    def __init__(self, admit_window=16, **core_options):
+    def __init__(self, admit_window=16, test_mode=False, **core_options):
         self.core = SlotCore(admit_window, **core_options)
-        self.reset_history = [None] * self.RESET_LAG
         self.known = False
         self.in_reset = False
+        self.set_mode(test_mode)
         self.clear()
+
+    def set_mode(self, test_mode):
+        """Test mode clocks the block from scan_clk, bypasses the reset
+        synchroniser and keeps every SRAM disabled, so copy data is unknown."""
+        self.test_mode = test_mode
+        self.reset_lag = 0 if test_mode else self.RESET_LAG
+        self.reset_history = [None] * self.reset_lag
 
     def clear(self):
         self.core.clear()
@@ -455,8 +462,9 @@ class CopyNet:
 
     def step(self, rst_n, slot_sync, in_valid, in_soc, in_data):
         """One clock cycle: inputs of this cycle, outputs of this cycle (None while unknown)."""
-        in_reset = self.reset_history[-1]
-        self.reset_history = [rst_n] + self.reset_history[:-1]
+        history = [rst_n] + self.reset_history
+        in_reset = history[self.reset_lag]
+        self.reset_history = history[:self.reset_lag]
         if in_reset == 0:
             if not self.in_reset:
                 self.core.stats["resets"] += 1
@@ -496,7 +504,7 @@ class CopyNet:
         for output, copy in enumerate(copies):
             if copy is not None and 0 <= word < WORDS:
                 valid |= 1 << output
-                data[output] = copy.word(word)
+                data[output] = None if self.test_mode else copy.word(word)
         soc = valid if word == 0 else 0
         return Outputs(self.ready, valid, soc, tuple(data))
 
@@ -527,6 +535,10 @@ class CopyNet:
 
         if cycle == self.READY_UPDATE:
             self.ready = self.ready_next
+        # the payload of a configuration cell is not known in test mode, and
+        # no table is read or written there
+        if self.test_mode:
+            return
         if cycle == self.TABLE_LOOKUP:
             for copy in self.current:
                 if isinstance(copy, DataCopy):

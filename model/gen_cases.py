@@ -5,12 +5,13 @@ import os
 import random
 import sys
 from collections import deque
+from itertools import product
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from copynet_model import (  # noqa: E402
-    CopyNet, ModelError, hec, PORTS, WORDS, READY_LIMIT,
+    CopyNet, ModelError, admit, hec, PORTS, WORDS, READY_LIMIT,
     OP_TABLE_WRITE, OP_TABLE_READ, OP_REGISTER_WRITE, OP_REGISTER_READ,
     REG_ID, REG_CONTROL, REG_STATUS, REG_OCCUPANCY, REG_CELLS_ACCEPTED, REG_CELLS_DROPPED,
     REG_PROTOCOL_ERRORS, REG_COPIES_SENT, REG_CELLS_ADMITTED, REG_LAST_RUN, ID_VALUE,
@@ -50,6 +51,7 @@ class Case:
         self.copies = 0
         self.forced_drops = 0
         self.runs = []
+        self.windows = []
 
     # cells
     def next_serial(self):
@@ -96,20 +98,24 @@ class Case:
     def cycle(self, rst_n=1, slot_sync=0, valid=0, soc=0, data=None):
         data = data if data is not None else [0] * PORTS
         outputs = self.model.step(rst_n, slot_sync, valid, soc, data)
-        self.stim.append((self.phase << 292) | (rst_n << 289) | (slot_sync << 288)
-                         | (valid << 272) | (soc << 256) | pack(data))
+        self.stim.append((self.phase << 292) | (int(self.model.test_mode) << 291) | (rst_n << 289)
+                         | (slot_sync << 288) | (valid << 272) | (soc << 256) | pack(data))
         if outputs is None:
             self.exp.append(0)
             self.ready = 0
         else:
-            self.exp.append((1 << 292) | (outputs.queue_ready << 288) | (outputs.out_valid << 272)
-                            | (outputs.out_soc << 256) | pack(outputs.out_data))
+            unknown = None in outputs.out_data
+            words = [word or 0 for word in outputs.out_data]
+            self.exp.append((1 << 292) | (int(unknown) << 293) | (outputs.queue_ready << 288)
+                            | (outputs.out_valid << 272) | (outputs.out_soc << 256) | pack(words))
             self.ready = outputs.queue_ready
             self.copies += popcount(outputs.out_soc)
         self.watch(outputs)
         return outputs
 
     def watch(self, outputs):
+        if self.model.test_mode:
+            return
         if outputs is not None and outputs.out_soc & 1 and outputs.out_data[0] & 0x8000:
             self.capture = [outputs.out_data[0]]
             return
@@ -170,7 +176,11 @@ class Case:
                 self.forced_drops += 1
         self.slot(offers, **slot_options)
         if self.model.aligned:
-            self.runs.append((len(self.model.run.entries), self.model.run.total))
+            run = self.model.run.entries
+            self.runs.append((len(run), self.model.run.total))
+            window = run + list(self.model.core.queue)[:self.model.core.admit_window - len(run)]
+            self.windows.append([(True, entry.config, entry.copies) for entry in window]
+                                + [(False, 0, 0)] * (self.model.core.admit_window - len(window)))
         for port in range(PORTS):
             if port in offers and port not in (force or {}):
                 self.ports[port].popleft()
@@ -197,7 +207,7 @@ class Case:
     def reset(self, low=3, noise=False):
         for _ in range(low):
             self.noisy_cycle(0, noise)
-        for _ in range(self.model.RESET_LAG):
+        for _ in range(self.model.reset_lag):
             self.noisy_cycle(1, noise)
 
     def noisy_cycle(self, rst_n, noise):
@@ -249,7 +259,7 @@ class Case:
         return queue[0].words[4] if queue else None
 
     def write(self):
-        end = (1 << 295) | (self.phase << 292) | (1 << 289)
+        end = (1 << 295) | (self.phase << 292) | (int(self.model.test_mode) << 291) | (1 << 289)
         with open(os.path.join(CASES_DIR, self.name + ".stim.hex"), "w") as handle:
             handle.write(HEADER + "\n")
             handle.writelines("%074x\n" % line for line in self.stim + [end])
@@ -284,6 +294,43 @@ class Case:
                     self.name, len(self.stim), stats["accepted"], stats["dropped"], self.copies,
                     stats["config_ops"], stats["resets"], stats["tail_wraps"], stats["head_wraps"],
                     stats["bank_wraps"], stats["max_occupancy"]))
+
+
+def run_outcome(window):
+    count, _ = admit(window)
+    return count, [copies for _, _, copies in window[:count]]
+
+
+def copy_bits_decided(windows):
+    """(position, bit, value) of copies minus 1 where the other value changes the run."""
+    decided = set()
+    for window in windows:
+        outcome = run_outcome(window)
+        for position, (present, config, copies) in enumerate(window):
+            if not present or config:
+                continue
+            for bit in range(4):
+                flipped = list(window)
+                flipped[position] = (True, 0, ((copies - 1) ^ (1 << bit)) + 1)
+                if run_outcome(flipped) != outcome:
+                    decided.add((position, bit, (copies - 1) >> bit & 1))
+    return decided
+
+
+def probe_copies(position):
+    """Copy counts for a cell behind position unicast cells, so that each bit
+    of its copies minus 1 is set once where clearing it changes the run."""
+    def decided(copies, bits):
+        return {bit for bit in bits if (copies - 1) >> bit & 1 and position + copies - (1 << bit) <= PORTS}
+
+    needed = set(range(4))
+    counts = []
+    while needed:
+        best = max(range(2, PORTS + 1),
+                   key=lambda copies: (len(decided(copies, needed)), position + copies <= PORTS, -copies))
+        needed -= decided(best, needed)
+        counts.append(best)
+    return counts
 
 
 def group_entries(group, count):
@@ -375,6 +422,22 @@ def multicast(case):
     directed(list(range(1, 17)), [(5, 15), (2, 13), (1, 8)])
     directed(list(range(16, 0, -1)), [(1, 16), (1, 15)])
 
+    # each bit of copies minus 1 at each window position, behind unicast cells
+    for position in range(1, PORTS):
+        for copies in probe_copies(position):
+            for port in range(position):
+                case.ports[port].append(case.data_cell(2, 1))
+            case.ports[position].append(case.data_cell(3, copies))
+            case.serve()
+            if case.model.core.occupancy:
+                case.serve()
+    for port in range(PORTS):
+        case.ports[port].append(case.data_cell(2, 1))
+    case.serve()
+    missing = sorted(set(product(range(PORTS), range(4), (0, 1))) - copy_bits_decided(case.windows))
+    if missing:
+        raise ModelError("multicast: copy bits that never decide a run %s" % missing)
+
     def mix(port):
         if rng.random() < 0.88:
             return None
@@ -435,6 +498,23 @@ def config(case):
     case.read_register(REG_CONTROL, expect=1)
     case.write_register(REG_CONTROL, 0)
     case.read_register(REG_CONTROL, expect=0)
+    case.settle()
+
+    # LAST_RUN after an empty slot and after runs of many lengths and totals
+    # Each read rides behind its run in the same slot, so the run ends before
+    # it and the read is admitted alone in the next slot.
+    def last_run_read(expect):
+        cell = case.config_cell(OP_REGISTER_READ, REG_LAST_RUN)
+        case.expected[cell[5]] = (expect, 0)
+        return cell
+
+    case.slot({0: last_run_read(0x0000)})
+    for copy_counts in ([1] * 15, [16], [8, 8], [2] * 8, [3, 1, 6, 2], [1] * 9 + [5]):
+        offers = {port: case.data_cell(4, copies) for port, copies in enumerate(copy_counts)}
+        offers[len(copy_counts)] = last_run_read((len(copy_counts) << 8) | sum(copy_counts))
+        case.slot(offers)
+    case.slot({port: case.data_cell(4, 1) for port in range(PORTS)})
+    case.slot({0: last_run_read(0x1010)})
     case.settle()
 
     # errors: unmapped addresses and read-only registers
@@ -731,6 +811,43 @@ def gating(case):
     case.drain(junk=True)
 
 
+def testmode(case):
+    rng = case.rng
+    case.model.set_mode(test_mode=True)
+    case.start()
+
+    def unicast(port):
+        return case.data_cell(rng.randrange(32), 1)
+
+    def mixed(port):
+        return case.data_cell(rng.randrange(32), rng.choice([1, 2, 3, 5, 8, 16]))
+
+    def sixteen(port):
+        return case.data_cell(rng.randrange(32), 16)
+
+    case.idle(2, feed=unicast)
+    case.idle(3, feed=mixed)
+
+    # fill the queue past 240 entries, with one offer dropped while queue_ready is low
+    while case.ready:
+        case.serve(feed=sixteen)
+    case.serve(force={7: case.data_cell(3, 1)})
+    case.idle(2, feed=sixteen)
+
+    # reset in mid-traffic, copies cut at once
+    def cut(cycle, fields):
+        if cycle in (6, 7, 8):
+            fields["rst_n"] = 0
+
+    case.serve(hook=cut)
+    for port in range(PORTS):
+        case.ports[port].clear()
+    case.slot()
+    case.idle(2, feed=unicast)
+    case.idle(3, feed=mixed)
+    case.drain()
+
+
 def random_mix(case, slots, load, multicast, groups):
     rng = case.rng
     case.start()
@@ -801,6 +918,7 @@ RUNS = [
     ("gating", gating, 8),
     ("random1", random1, 101),
     ("random2", random2, 202),
+    ("testmode", testmode, 9),
 ]
 
 

@@ -366,6 +366,34 @@ def check_unwritten_entry(model_class):
     return ["a copy used an unwritten table entry without an error"]
 
 
+def check_test_mode(model_class):
+    failures = []
+    case = pin_case(model_class)
+    case.model.set_mode(test_mode=True)
+    case.start()
+    for port in range(3):
+        case.ports[port].append(case.data_cell(5, 2))
+
+    def cut(cycle, fields):
+        if cycle == 29:
+            fields["rst_n"] = 0
+
+    start = len(case.exp)
+    try:
+        case.serve(hook=cut)
+    except ModelError as error:
+        return [str(error)]
+    if any(not (line >> 291) & 1 for line in case.stim):
+        failures.append("stimulus lines without the test mode flag")
+    line = case.exp[start + 27]
+    if (line >> 272) & 0xFFFF != 0x003F or not (line >> 293) & 1 or line & ((1 << 256) - 1):
+        failures.append("cycle 27: expected six copies with data left unchecked, line %074x" % line)
+    valid = [(line >> 272) & 0xFFFF for line in case.exp[start + 27:start + 32]]
+    if valid != [0x003F, 0x003F, 0, 0, 0]:
+        failures.append("rst_n low in cycle 29: out_valid %s" % [hex(value) for value in valid])
+    return failures
+
+
 def check_cases(model_class):
     failures = []
     for name, build, seed in gen.RUNS:
@@ -389,6 +417,13 @@ class EarlyReady(CopyNet):
 
 class ShortReset(CopyNet):
     RESET_LAG = 1
+
+
+class SynchronisedTestMode(CopyNet):
+    def set_mode(self, test_mode):
+        super().set_mode(test_mode)
+        self.reset_lag = self.RESET_LAG
+        self.reset_history = [None] * self.reset_lag
 
 
 class LateSnapshot(CopyNet):
@@ -439,6 +474,7 @@ CHECKS = [
     ("counter sampling", check_counter_sampling, CopyNet, LateSnapshot),
     ("COPIES_SENT", check_copies_sent, CopyNet, CyclesNotCopies),
     ("unwritten entry", check_unwritten_entry, CopyNet, ZeroedTables),
+    ("test mode", check_test_mode, CopyNet, SynchronisedTestMode),
     ("generated cases", check_cases, CopyNet, WrongIdentity),
 ]
 

@@ -6,6 +6,7 @@ module copynet_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int WATCHDOG_MARGIN = 256;
   localparam int PHASES = 5;
+  localparam real SCAN_PERIOD_NS = 40.0;
 
   // pins
   logic clk = 1'b0;
@@ -45,6 +46,7 @@ module copynet_tb;
   // case
   string test_name;
   real period_ns = 8.51;
+  bit scan_run = 1'b0;
   logic [295:0] stimulus [DEPTH];
   logic [295:0] expected [DEPTH];
   int length = 0;
@@ -164,12 +166,15 @@ module copynet_tb;
       return;
     end
 
+    // the whole run is in test mode or none of it
+    scan_run = stimulus[0][291] === 1'b1;
     for (int i = 0; i < length; i++) begin
-      if (stimulus[i][291:290] !== 2'b00 || int'(stimulus[i][294:292]) >= PHASES) begin
+      if (stimulus[i][291] !== scan_run || stimulus[i][290] !== 1'b0
+          || int'(stimulus[i][294:292]) >= PHASES) begin
         fail_now($sformatf("%s line %0d is malformed", stimulus_path, i));
         return;
       end
-      if (expected[i][295:293] !== 3'b000 || expected[i][291:289] !== 3'b000) begin
+      if (expected[i][295:294] !== 2'b00 || expected[i][291:289] !== 3'b000) begin
         fail_now($sformatf("%s line %0d is missing or malformed", expected_path, i));
         return;
       end
@@ -186,8 +191,12 @@ module copynet_tb;
   endtask
 
   // reset rule and slot counter as the pins see them
+  // Test mode bypasses the reset synchroniser, so rst_n acts in its own cycle.
   task automatic track_slot();
-    in_reset = cycle >= 2 && stimulus[cycle - 2][289] == 1'b0;
+    if (scan_run)
+      in_reset = stimulus[cycle][289] == 1'b0;
+    else
+      in_reset = cycle >= 2 && stimulus[cycle - 2][289] == 1'b0;
     if (in_reset) begin
       reset_seen = 1'b1;
       aligned = 1'b0;
@@ -219,9 +228,10 @@ module copynet_tb;
 
     if (queue_ready !== line[288])
       report($sformatf("queue_ready expected %b, got %b", line[288], queue_ready));
+    // copy data is not known in test mode, because the SRAMs stay disabled
     for (int o = 0; o < 16; o++) begin
       want_data = line[16*o +: 16];
-      got_data = out_data[16*o +: 16];
+      got_data = line[293] ? want_data : out_data[16*o +: 16];
       if (out_valid[o] !== line[272+o] || out_soc[o] !== line[256+o] || got_data !== want_data)
         report($sformatf("output %0d expected valid %b soc %b data %h, got valid %b soc %b data %h", o,
                          line[272+o], line[256+o], want_data, out_valid[o], out_soc[o], got_data));
@@ -322,7 +332,7 @@ module copynet_tb;
       end
     end
 
-    if (complete != '0)
+    if (complete != '0 && !scan_run)
       check_queue_order(complete);
   endtask
 
@@ -428,26 +438,37 @@ module copynet_tb;
     ready_before = queue_ready;
   endtask
 
+  // clk stays low in test mode and scan_clk runs at the shift rate
   task automatic run_case();
+    real cycle_ns;
     real skew;
 
-    skew = period_ns / 10.0;
-    $display("copynet_tb: %s, %0d cycles at %0.3f ns", test_name, length, period_ns);
+    cycle_ns = scan_run ? SCAN_PERIOD_NS : period_ns;
+    skew = cycle_ns / 10.0;
+    $display("copynet_tb: %s, %0d cycles at %0.3f ns on %s", test_name, length, cycle_ns,
+             scan_run ? "scan_clk" : "clk");
 
+    test_mode = scan_run;
+    drive(stimulus[0]);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      if (scan_run)
+        forever #(cycle_ns / 2.0) scan_clk = ~scan_clk;
+      else
+        forever #(cycle_ns / 2.0) clk = ~clk;
       begin
-        #(period_ns * (length + WATCHDOG_MARGIN));
+        #(cycle_ns * (length + WATCHDOG_MARGIN));
         fail_now($sformatf("watchdog: %0d cycles exceeded", length + WATCHDOG_MARGIN));
       end
     join_none
 
-    drive(stimulus[0]);
     for (cycle = 0; cycle < length; cycle++) begin
-      @(posedge clk);
+      if (scan_run)
+        @(posedge scan_clk);
+      else
+        @(posedge clk);
       #(skew);
       drive(stimulus[cycle]);
-      #(period_ns - 2.0 * skew);
+      #(cycle_ns - 2.0 * skew);
       observe();
     end
   endtask
