@@ -1,0 +1,43 @@
+# synthesis: gatesyn; layout: laypnr; equivalence: eqcheck; simulation: poppy
+
+THREADS ?= 4
+export THREADS
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATOR := poppy
+
+# synthesis: $(1) output folder, $(2) constraints
+define synthesize
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SDC=$(2) $(SYNTHESIS_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 \
+		|| { tail -30 $(1)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(1)/synth.log
+endef
+
+# one layout stage: $(1) script, $(2) log; STAGE_IN and STAGE_OUT come from the caller
+define layout
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+		|| { grep -E 'ERROR|Error|FAIL' $(2) | tail -20; tail -5 $(2); exit 1; }
+endef
+
+# equivalence of the placed netlist with the RTL, scan held off: $(1) job folder
+define prove_equivalence
+	python3 tools/eqcheck_job.py $(1)
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
+		tail -15 check.log; exit $$status
+endef
+
+# reference of the RTL for equivalence, scan outputs removed: $(1) output file
+define write_reference
+	$(SYNTHESIS_TOOL) ref --top $(TOP) -G ADMIT_WINDOW=$(ADMIT_WINDOW) --ignore-assertions \
+		$(foreach lib,$(LIBERTY),--lib $(lib)) \
+		--remove-port scan_out --findings $(1).findings -o $(1) $(RTL) > $(1).log 2>&1 \
+		|| { tail -20 $(1).log; exit 1; }
+endef
+
+# simulation in four states: $(1) file list, $(2) top, $(3) seed
+define simulate
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+endef
