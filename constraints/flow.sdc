@@ -1,0 +1,53 @@
+set core_period 8.51
+set shift_period 40.0
+
+# clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+# Layout sees both modes at once, with test_mode and scan_en free so that repair also
+# sees the shift paths. The clock mux passes one clock at a time, so no path runs
+# between the two.
+set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set shift_outside [at_mean_arrival scan_clk]
+
+# ingress streams and slot strobe
+set ingress [get_ports {in_data[*] in_valid[*] in_soc[*]}]
+set_input_delay {*}$core_outside -max 3.4 $ingress
+set_input_delay {*}$core_outside -min 0.0 $ingress
+set_input_delay {*}$core_outside -max 3.8 [get_ports slot_sync]
+set_input_delay {*}$core_outside -min 0.0 [get_ports slot_sync]
+
+# queue ready and copy streams
+set_output_delay {*}$core_outside -max 4.6 [get_ports queue_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports queue_ready]
+set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
+set_output_delay {*}$core_outside -max 3.0 $copies
+set_output_delay {*}$core_outside -min 0.0 $copies
+
+# scan ports and test controls
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$shift_outside -max 16.0 $scan_inputs
+set_input_delay {*}$shift_outside -min 0.0 $scan_inputs
+set_output_delay {*}$shift_outside -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# reset
+# rst_n is asynchronous at the pin, so its wire is bounded to one core clock period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# the synchroniser resolves any edge of rst_n, so it has no hold requirement
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,57 @@
+set period 8.51
+
+# core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# functional mode selects clk at the clock mux and uses the reset synchroniser
+set_case_analysis 0 [get_ports test_mode]
+# no shift in functional mode, so the clock gates follow their own enables
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ingress streams
+set ingress [get_ports {in_data[*] in_valid[*] in_soc[*]}]
+set_input_delay {*}$outside -max 3.4 $ingress
+set_input_delay {*}$outside -min 0.0 $ingress
+
+# slot strobe
+set_input_delay {*}$outside -max 3.8 [get_ports slot_sync]
+set_input_delay {*}$outside -min 0.0 [get_ports slot_sync]
+
+# queue ready
+set_output_delay {*}$outside -max 4.6 [get_ports queue_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports queue_ready]
+
+# copy streams
+set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
+set_output_delay {*}$outside -max 3.0 $copies
+set_output_delay {*}$outside -min 0.0 $copies
+
+# reset
+# rst_n is asynchronous at the pin and enters through the two-flop synchroniser, so its
+# wire is bounded to one period rather than timed against a clock edge.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# the synchroniser resolves any edge of rst_n, so it has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# scan ports
+# The chains carry nothing in this mode, but the pins stay timed: scan_in with the
+# ingress budget and scan_out with the copy streams' budget, as their neighbours.
+set_input_delay {*}$outside -max 3.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

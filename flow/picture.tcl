@@ -1,0 +1,18 @@
+source [file dirname [info script]]/load.tcl
+
+foreach view [list [kit_file lef sg13g2_stdcell sg13g2_tech.lef] [kit_file lef sg13g2_stdcell sg13g2_stdcell.lef] \
+        [kit_file lef sg13g2_sram $queue_macro.lef] [kit_file lef sg13g2_sram $table_macro.lef]] {
+    read_lef $view
+}
+read_def $::env(PICTURE_DEF)
+
+# the whole die at the asked width; a finer scale gives no image here
+set die [[ord::get_db_block] getDieArea]
+set microns_per_pixel [expr {[$die dx] / 1000.0 / $::env(PICTURE_WIDTH)}]
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Special nets" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+save_image -resolution $microns_per_pixel $::env(PICTURE_PNG)

@@ -1,0 +1,20 @@
+set top copynet
+
+# stepping B hooks: each pattern and the number of registers it must find
+set hook_registers {
+    reserve_out15 {*u_running_adder.reserve_out15* 1}
+    run_count {*u_running_adder.run_count?* 5}
+    run_total {*u_running_adder.run_total?* 5}
+    translator_entry {*u_translator.entry_* 512}
+    table_capture {*u_table.entry?* 128}
+    status_reserved {*u_config.status_flag* 1}
+}
+
+# the translators' valid bits keep an inverted output for stepping B
+set both_outputs {*u_translator.entry_valid*}
+
+# first stage of the reset synchroniser, never the end of a chain
+set reset_sync_first {*u_reset_sync.stage1*}
+
+# translators, whose neighbourhood gets extra spare A21O cells
+set translator_cells {*u_translator.*}

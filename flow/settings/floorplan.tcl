@@ -1,0 +1,53 @@
+set utilization 0.47
+set aspect 1.4
+set core_margin 10.08
+
+# a fixed outline replaces the computed one once the RTL is frozen
+set die_width {}
+set die_height {}
+
+# spare clusters and the scan swap are counted before they exist
+set spare_share 0.02
+
+# macro column
+set macro_halo 5.0
+set row_min_width 80.0
+set queue_channel 80.0
+set table_channel 60.0
+set table_gap 0.0
+set table_shift 60.0
+
+# pins
+set pin_layer_side Metal3
+set pin_layer_top Metal2
+set west_pins {in_data in_valid in_soc}
+set east_pins {out_data out_valid out_soc}
+set north_pins {clk scan_clk rst_n slot_sync test_mode scan_en}
+
+# zones, bounded by the core, the queue column and the tables, each with its units
+set zones {
+    north_west {core_w col_n tab_w core_n}
+    tables_north {tab_w col_n tab_e core_n}
+    north_east {tab_e col_n core_e core_n}
+    west {core_w col_s col_w col_n}
+    channels {col_w col_s col_e col_n}
+    east {col_e col_s core_e col_n}
+    south_west {core_w core_s tab_w col_s}
+    tables_south {tab_w core_s tab_e col_s}
+    south_east {tab_e core_s core_e col_s}
+}
+set zone_units {
+    north_west {*u_running_adder.*}
+    tables_north {*g_table*0*.u_table.* *g_table*1*.u_table.*}
+    north_east {*u_config.*}
+    west {*u_ingress.* *u_concentrator.* *u_queue.g_writer*}
+    channels {*u_queue.g_macro*}
+    east {*u_banyan.* *u_translator.*}
+    south_west {*u_queue.u_tag_array.*}
+    tables_south {*g_table*2*.u_table.* *g_table*3*.u_table.*}
+}
+
+# limits held at placement
+set utilization_range {0.44 0.52}
+set zone_density_max 0.70
+set fill_cells {sg13g2_fill_* sg13g2_decap_*}

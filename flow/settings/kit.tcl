@@ -1,0 +1,15 @@
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set stdcell_corner slow_1p08V_125C
+set macro_corner slow_1p08V_125C
+set queue_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# tracks on the cells' grid rather than the platform's
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_track_layer TopMetal1
+set top_track_offset 1.46
+set top_track_pitch 2.28

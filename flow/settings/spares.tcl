@@ -1,0 +1,28 @@
+# one cluster of every type at each grid point, and along every queue channel
+set spare_pitch 140.0
+set spare_reach 120.0
+set spare_spread 12.0
+set channel_clusters 3
+set spare_gates {
+    inv sg13g2_inv_1
+    buf sg13g2_buf_1
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    and2 sg13g2_and2_1
+    or2 sg13g2_or2_1
+    nand2b sg13g2_nand2b_1
+    a21oi sg13g2_a21oi_1
+    o21ai sg13g2_o21ai_1
+    xor2 sg13g2_xor2_1
+    mux2 sg13g2_mux2_1
+    a21o sg13g2_a21o_1
+}
+set spare_flop sg13g2_sdfrbp_1
+
+# the cluster's own tie cells, which also drive its spare inputs and the flop's reset
+set tie_low sg13g2_tielo
+set tie_high sg13g2_tiehi
+
+# clusters near the translators carry more A21O cells for the discard change
+set translator_a21o 2
+set translator_reach 150.0
