@@ -6,6 +6,8 @@ PORTS = 16
 WORDS = 32
 ENTRIES = 256
 READY_LIMIT = 240
+# the block's admission window, a parameter of the top
+ADMIT_WINDOW = 8
 COPY_LIMIT = 16
 REPLICAS = 4
 TABLE_DEPTH = 512
@@ -273,7 +275,7 @@ class Run:
 # slot-level core
 
 class SlotCore:
-    def __init__(self, admit_window=16, copy_limit=COPY_LIMIT, ready_limit=READY_LIMIT):
+    def __init__(self, admit_window=ADMIT_WINDOW, copy_limit=COPY_LIMIT, ready_limit=READY_LIMIT):
         if not 8 <= admit_window <= 16:
             raise ModelError("ADMIT_WINDOW %d outside 8..16" % admit_window)
         self.admit_window = admit_window
@@ -430,7 +432,7 @@ class CopyNet:
     CONFIG_WRITE = 31
     RESET_LAG = 2
 
-    def __init__(self, admit_window=16, test_mode=False, **core_options):
+    def __init__(self, admit_window=ADMIT_WINDOW, test_mode=False, **core_options):
         self.core = SlotCore(admit_window, **core_options)
         self.known = False
         self.in_reset = False

@@ -423,7 +423,8 @@ def multicast(case):
     directed(list(range(16, 0, -1)), [(1, 16), (1, 15)])
 
     # each bit of copies minus 1 at each window position, behind unicast cells
-    for position in range(1, PORTS):
+    window = case.model.core.admit_window
+    for position in range(1, window):
         for copies in probe_copies(position):
             for port in range(position):
                 case.ports[port].append(case.data_cell(2, 1))
@@ -434,7 +435,7 @@ def multicast(case):
     for port in range(PORTS):
         case.ports[port].append(case.data_cell(2, 1))
     case.serve()
-    missing = sorted(set(product(range(PORTS), range(4), (0, 1))) - copy_bits_decided(case.windows))
+    missing = sorted(set(product(range(window), range(4), (0, 1))) - copy_bits_decided(case.windows))
     if missing:
         raise ModelError("multicast: copy bits that never decide a run %s" % missing)
 
@@ -509,12 +510,10 @@ def config(case):
         return cell
 
     case.slot({0: last_run_read(0x0000)})
-    for copy_counts in ([1] * 15, [16], [8, 8], [2] * 8, [3, 1, 6, 2], [1] * 9 + [5]):
+    for copy_counts in ([1] * 8, [1] * 7, [16], [8, 8], [2] * 8, [3, 1, 6, 2], [1] * 6 + [9]):
         offers = {port: case.data_cell(4, copies) for port, copies in enumerate(copy_counts)}
         offers[len(copy_counts)] = last_run_read((len(copy_counts) << 8) | sum(copy_counts))
         case.slot(offers)
-    case.slot({port: case.data_cell(4, 1) for port in range(PORTS)})
-    case.slot({0: last_run_read(0x1010)})
     case.settle()
 
     # errors: unmapped addresses and read-only registers
@@ -563,9 +562,9 @@ def config(case):
 
 def full(case):
     case.start()
-    case.write_entries(group_entries(6, 16) + group_entries(7, 2))
+    case.write_entries(group_entries(6, 16) + group_entries(7, 5))
 
-    counts = [16] * 17 + [1] * 6 + [2] + [1] * 6 + [2] + [1] * 16
+    counts = [16] * 17 + [1] * 8 + [2] * 6 + [5] + [1] * 16
     counts += [1] * (20 * PORTS - len(counts))
     for index, copies in enumerate(counts):
         case.ports[index % PORTS].append(case.data_cell(6 if copies == 16 else 7, copies))
@@ -581,10 +580,14 @@ def full(case):
     if history[16][0] != 255 or history[16][1][13] != 1 or history[16][1][14] != 0:
         raise ModelError("full: queue_ready should fall after cycle 13 at 256 entries")
 
+    # two slots of offers while ready is low: a full window of unicast cells
+    # leaves, then six two-copy cells, and 241 entries stay in use
     case.serve(force={5: case.data_cell(7, 1), 9: case.data_cell(7, 2)})
+    if core.occupancy != 255 - 8 or case.ready:
+        raise ModelError("full: expected 247 entries and queue_ready low")
+    case.serve(force={0: case.data_cell(7, 1)})
     if core.occupancy != READY_LIMIT + 1 or case.ready:
         raise ModelError("full: expected 241 entries and queue_ready low")
-    case.serve(force={0: case.data_cell(7, 1)})
     case.drain()
     case.read_register(REG_CELLS_DROPPED, expect=case.forced_drops)
     case.read_register(REG_CELLS_ACCEPTED, expect=core.cells_accepted + 2, port=1)

@@ -211,7 +211,7 @@ def check_workload_figures(model_factory):
     gen.workload(case)
     figures = case.figures()
     expected = ["FIGURE cells_per_slot 16.00", "FIGURE copies_per_slot 16.00",
-                "FIGURE unicast_cells_per_slot 16.00", "FIGURE mixed_copies_per_slot 12.67"]
+                "FIGURE unicast_cells_per_slot 8.00", "FIGURE mixed_copies_per_slot 12.67"]
     return [] if figures == expected else ["workload gives %s" % figures]
 
 

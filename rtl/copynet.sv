@@ -1,5 +1,5 @@
 module copynet #(
-  parameter int ADMIT_WINDOW = 16
+  parameter int ADMIT_WINDOW = 8
 ) (
   input  logic         clk,
   input  logic         scan_clk,

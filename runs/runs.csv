@@ -7,3 +7,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 05b-unit-guides,ADMIT_WINDOW 16,detailed placement,-5.914,-269.799,,not run,not run,,,,guides in place of regions break timing
 06-no-regions,ADMIT_WINDOW 16,detailed placement,1.182,0.000,-0.512,not run,not run,1269655,0.501,64861,current flow; equivalence and placement check pass
 07-fixed-spares,ADMIT_WINDOW 16,detailed placement,1.176,0.000,-0.515,not run,not run,1271686,0.502,65089,spare clusters legalised and fixed in their stage; layout-ci and equivalence pass
+08-admit-window,ADMIT_WINDOW 8,detailed placement,1.179,0.000,-0.561,not run,not run,1147784,0.473,61079,window set to 8 as nearest the 31000 estimate; CI passes in 6 min 19 s

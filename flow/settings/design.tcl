@@ -10,8 +10,8 @@ set hook_registers {
     status_reserved {*u_config.status_flag* 1}
 }
 
-# the translators' valid bits keep an inverted output for stepping B
-set both_outputs {*u_translator.entry_valid*}
+# hooks that stepping B reads inverted: translator valid bits, run count, table bit 31
+set both_outputs {*u_translator.entry_valid* *u_running_adder.run_count?* *u_table.entry?31?*}
 
 # first stage of the reset synchroniser, never the end of a chain
 set reset_sync_first {*u_reset_sync.stage1*}
