@@ -322,8 +322,10 @@ exception is planned.
 
 ``ADMIT_WINDOW`` is the sizing parameter, planned at 16 and legal from 8 to
 16. It bounds the cells per run, while the outputs stay 16. It sets the size
-of the window fetch and of the prefix adder, so it moves the cell count more
-than any other choice.
+of the window fetch, the prefix adder and the owner search. The first
+synthesis counted 53,014 cells at 16 and 48,959 at 8, so the window moves the
+count by 8% only, and the block is built at 8, the setting nearest the
+estimate of 31,000 cells.
 
 Throughput
 ----------
@@ -509,6 +511,10 @@ port sees a load of at least 10 fF.
 
 The cell estimate is 31,000. The locked cell limit of 62,000 is a ceiling of
 twice the estimate, and the sign-off size check allows 1.5 times that setting.
+Synthesis at a window of 8 gives 48,959 cells, 12,663 of them registers. The
+count is above the estimate because the kit has no flip-flop with an enable
+pin, so every register that holds its value costs a flip-flop, an AND-OR-invert
+gate and an inverter, and the tag array alone holds 2,736 registers.
 Static IR drop of the block is at most 2% per rail.
 
 Floorplan
@@ -537,8 +543,11 @@ W are
 which solves (W - 2m)(1.4W - 2m) = A_core. The macros themselves take
 8 x 784.48 x 118.78 + 4 x 416.64 x 191.34 um², that is 1,064,324 um².
 A_std is taken from the first synthesis with scan replacement and spare cells
-added, and h and m are the settings of the floorplan script. The die size
-follows from the formula once those figures exist.
+added, and h and m are the settings of the floorplan script. At a window of 8,
+A_std is 1,147,784 um² (941,472 um² of cells, 183,806 um² for the scan twins and
+22,506 um² of spares planned), which gives a core of 1595.52 x 2241.54 um and a
+die of 1615.68 x 2261.70 um (3,654,183 um²), at 47.3% utilization by this
+definition.
 
 The queue column and the tables set a lower bound. The column is 4 x 317.56 =
 1270.24 um tall and one table lies above and one below it (191.34 um each), so
