@@ -41,3 +41,20 @@ endef
 define simulate
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# a check script in the layout tool, which writes its report itself: $(1) script, $(2) log, $(3) report
+define layout_check
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1; status=$$?; \
+		if [ ! -s $(3) ]; then tail -5 $(2); echo "FAIL $(1) wrote no report, see $(2)"; exit 1; fi; \
+		cat $(3); exit $$status
+endef
+
+# a testbench in four states, netlists with the kit's cell models and timing off, and
+# the SRAM models in their functional view:
+# $(1) file list, $(2) top, $(3) log, $(4) the line that the bench prints when it passes
+define simulate_check
+	$(SIMULATOR) sim -D FUNCTIONAL -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify > $(3) 2>&1; status=$$?; \
+		grep -v -E '^[^ ]*: warning:' $(3) | tail -25; \
+		if [ $$status -eq 0 ] && grep -q -x '$(4)' $(3); then echo "$(2) $(basename $(notdir $(1))) PASS"; \
+		else echo "$(2) $(basename $(notdir $(1))) FAIL, see $(3)"; exit 1; fi
+endef
