@@ -9,8 +9,9 @@ first review produced DR-01 to DR-15 and a second review of the revised plan
 produced DR-16 to DR-18. The fixes below are in the specification.
 
 The testbench runs (``workload``, ``unicast``, ``multicast``, ``config``,
-``full``, ``reset``, ``strobe``, ``gating``, ``random1``, ``random2``) and the
-RTL assertions belong to the regression. A check that belongs to a later stage
+``full``, ``reset``, ``strobe``, ``gating``, ``random1``, ``random2``,
+``testmode``) and the RTL assertions belong to the regression, and all of
+them pass. A check that belongs to a later stage
 of the flow is marked planned until that stage has run.
 
 .. list-table::
@@ -66,8 +67,9 @@ of the flow is marked planned until that stage has run.
      - The hooks are kept through synthesis, scan and repair. The run total
        is read through ``LAST_RUN`` (DR-18) and table bit 31 through the
        configuration read-back.
-     - Planned: check in CI that each hook register exists in the placed
-       design, and the stepping B gate count on the stepping A netlist.
+     - Placement check in CI (every hook register present in the placed
+       design), and the gate counts of ``eco/README.rst``, made on the
+       stepping A netlist.
    * - DR-06
      - serious
      - Change 2 as first planned needed at least 33 gates (two per translator
@@ -76,8 +78,9 @@ of the flow is marked planned until that stage has run.
      - Valid bit in a flip-flop with an inverted output, one A21O per
        translator, flag set from the four tables' read captures. About 24
        gates.
-     - Planned: gate count of each change on the stepping A netlist before
-       RTL freeze, and again on the stepping B database.
+     - Gate counts on the stepping A netlist: 21 for change 1 and 23 for
+       change 2 (``eco/README.rst``). Planned: the count again on the stepping
+       B database.
    * - DR-07
      - serious
      - ``rst_n`` asserted 0.2 ns before a table write edge changed the SRAM
@@ -149,7 +152,8 @@ of the flow is marked planned until that stage has run.
      - No change. The locked limit is a ceiling of twice the estimate and the
        size check allows 1.5 times that setting. The planned size stays
        31,000.
-     - Planned: cell count of the first synthesis in the runs table.
+     - Cell count of the first synthesis in the runs table (runs 01 and 08:
+       48,959 cells at a window of 8).
    * - DR-15
      - minor
      - Utilization was defined one way in the plan and another in the
