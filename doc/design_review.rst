@@ -191,6 +191,97 @@ of the flow is marked planned until that stage has run.
        for 16 and is read through ``LAST_RUN``.
      - ``config`` run (counter read back against the model).
 
+A third review was held after the first synthesis and placement, on the
+specification and interface as they then stood, and produced DR-19 to DR-27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - serious
+     - With the insertion target of 2.5 ns and a tolerance of 0.25 ns, an
+       ingress block built to 2.25 ns and this block to 2.75 ns each pass
+       their own hold checks (port budgets count from each block's own mean
+       clock arrival with a minimum outside delay of 0), but the data from
+       the neighbour changes at about 2.55 ns, before this block's capture
+       edge at 2.75 ns plus hold.
+     - Every block holds its outputs at least 0.55 ns after its own mean clock
+       arrival (the 0.5 ns spread of the tolerance plus the hold
+       uncertainty), set as a minimum output delay of -0.55 ns on the copy
+       streams and ``queue_ready``, and the integration notes require the same
+       of the neighbours.
+     - Planned: sign-off hold at both corners with the constraint in place.
+   * - DR-20
+     - serious
+     - The placement plan put the tag array in the south-west corner, but it
+       needs about 254,000 um² against 214,000 um² free there, so placement
+       is free and nothing kept the west strip from DR-13's overload.
+     - Placement stays free (fences displaced unnamed logic by up to 1.9 mm,
+       runs 04 and 05), and the placement check fails any zone whose placed
+       density exceeds 0.70, the west strip included.
+     - Placement check in CI (west strip 0.57, channels 0.67 at run 08).
+   * - DR-21
+     - serious
+     - The whole 2% IR-drop limit was given to the block from its pins, and
+       the chip's drop to those pins adds to it: a block at 22 mV and 6 mV in
+       the chip's TopMetal2 leave 28 mV (2.3%) at the cells.
+     - The limit is shared: 1.5% for the block's grid from its TopMetal1
+       pins, set as a tighter bar in the block's sign-off configuration, and
+       at most 0.5% at those pins for the chip, stated in the integration
+       notes with the strap pitch.
+     - Planned: sign-off's IR check at 1.5%.
+   * - DR-22
+     - minor
+     - The outline was sized with spare cells at 2% of the standard-cell area
+       while the 120 um reach needs 3.2%, which leaves the utilization at
+       about 47.9% instead of 47%.
+     - The floorplan plans the spare share as measured (3.2%), and the
+       specification records that the reach, not the share, binds.
+     - Planned: floorplan report at the next synthesis.
+   * - DR-23
+     - minor
+     - A 140 um grid with channel clusters alone leaves cells beside the outer
+       edges of the queue column up to 136 um from a cluster.
+     - After global placement the flow adds clusters at the placed cell
+       farthest from every cluster until all are within reach.
+     - Spare coverage script (farthest cell 103 um from an XOR2, seen to fail
+       with four XOR2 removed).
+   * - DR-24
+     - minor
+     - The interface gave a default window of 16 while the block is built at
+       8, so a run of 12 one-copy cells was predicted where 8 are admitted.
+     - The default is 8 and the interface states that its figures hold for
+       it.
+     - Testbench runs at the default of 8.
+   * - DR-25
+     - minor
+     - Stepping B change 1 did not say which counters see the cut. A two-copy
+       backlog registers runs of 8 cells and 16 copies that are cut to 7.
+     - ``LAST_RUN`` shows the run as registered before the cut,
+       ``CELLS_ADMITTED`` counts cells after the cut (a held-back cell once),
+       and ``COPIES_SENT`` counts copies that leave.
+     - Planned: stepping B testbench run with the bit set.
+   * - DR-26
+     - minor
+     - The interface said ``queue_ready`` changes only at the end of cycle 13,
+       but a reset in cycle 20 clears it at once.
+     - The interface states the reset exception.
+     - ``reset`` run (outputs compared in every reset cycle).
+   * - DR-27
+     - minor
+     - A window of 8 saves 8% of the cells but halves the unicast rate and
+       cuts a backlog of one- and two-copy cells from 15 to 12 copies per
+       slot.
+     - No change. The window is set nearest the cell estimate, as the sizing
+       rule asks, and the specification records the throughput cost.
+     - ``workload`` run (unicast rate 8.00 recorded).
+
 The review also worked through and found sound the concentrator tags against
 Theorem 2 of *Nonblocking properties of banyan networks in ATM switch design*
 (section 1) for 5 arrivals with the tail at 14, the bank and row mapping with

@@ -10,7 +10,8 @@ This page gives what is seen at the pins and registers of stepping A, and the
 differences of stepping B at the end.
 
 The top module has one parameter, ``ADMIT_WINDOW`` (cells examined per slot),
-with a default of 16 and legal values from 8 to 16.
+with legal values from 8 to 16. The block is built, tested and handed off with
+its default of 8, and every figure on this page holds for that setting.
 
 Ports
 =====
@@ -322,9 +323,11 @@ header. A configuration cell leaves on output 0 as its response.
 Ready
 -----
 
-``queue_ready`` changes only at the end of cycle 13. From cycle 14 of slot n
-to cycle 13 of slot n+1 it is 1 when at most 240 entries are in use after slot
-n's arrivals and admission. Ports sample it in cycle 31 of slot n to decide on
+Outside reset, ``queue_ready`` changes only at the end of cycle 13. From
+cycle 14 of slot n to cycle 13 of slot n+1 it is 1 when at most 240 entries are
+in use after slot n's arrivals and admission. It is 0 from the first reset
+cycle, whatever the slot cycle, and stays 0 until the end of cycle 13 of the
+aligning slot. Ports sample it in cycle 31 of slot n to decide on
 slot n+1, and the block accepts or drops slot n+1's arrivals by that same
 value. With 256 entries the queue cannot overflow.
 
@@ -544,8 +547,8 @@ Requests that meet
      - a reset cycle up to cycle 31 loses the write, and a later reset clears
        the register anyway
    * - arrival and ``queue_ready``
-     - the value in cycle 31 of the previous slot decides. It cannot change
-       between cycle 14 and cycle 31.
+     - the value in cycle 31 of the previous slot decides. Outside reset it
+       cannot change between cycle 14 and cycle 31.
    * - register write and the next slot's admission
      - the write takes effect at the end of cycle 31, so the next slot's
        admission sees it
@@ -589,7 +592,10 @@ Stepping B changes two things at the pins. While ``CONTROL[0]``
 (``reserve_out15``) is set, a run whose copy total would be 16 and which has
 at least two cells loses its last cell to the next slot, so output 15 stays
 idle. A lone cell of 16 copies is admitted with the interval [0, 14], so copy
-index 15 is not sent. ``LAST_RUN`` gives the copy total before this cut, and
+index 15 is not sent. Both fields of ``LAST_RUN`` give the run as registered
+before this cut (length 8 and total 16 for a backlog of two-copy cells, of
+which 7 cells leave), ``CELLS_ADMITTED`` counts the cells admitted after the
+cut, so a cell held back is counted once, in the slot that admits it, and
 ``COPIES_SENT`` counts the copies that leave. A data copy whose table entry
 has bit 31 clear leaves with the discard bit set and sets ``STATUS[0]``,
 which then stays set until reset. Configuration responses and idle outputs never

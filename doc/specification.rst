@@ -325,7 +325,10 @@ exception is planned.
 of the window fetch, the prefix adder and the owner search. The first
 synthesis counted 53,014 cells at 16 and 48,959 at 8, so the window moves the
 count by 8% only, and the block is built at 8, the setting nearest the
-estimate of 31,000 cells.
+estimate of 31,000 cells. The saving costs throughput on backlogs of few
+copies: a unicast backlog leaves at 8 cells per slot instead of 16, and a
+backlog alternating one and two copies at 12 copies per slot instead of 15.
+Both throughput figures below still reach 16.
 
 Throughput
 ----------
@@ -575,6 +578,18 @@ strip holds only the ingress path, and ``cn_config`` sits beside translator 0
 in the north-east. Each zone is sized from the units it holds at the outline's
 density, and the floorplan script reports the density of each zone.
 
+The first synthesis did not fit this plan. The tag array needs about
+254,000 um² against about 214,000 um² free in the south-west corner, and the
+channels plan at 0.93. Fencing the units in regions did not serve either,
+because flat synthesis keeps unit names only on registers, so the legaliser
+pushed the unnamed logic and spares out of the regions by up to 1.9 mm and
+the setup slack fell from 1.18 ns to 0.36 ns (runs 04 and 05). Placement is
+therefore free, guided by the macros, the pins and the data flow, and the
+zones are held by their placed density instead: the placement check fails
+any zone above 0.70. At a window of 8 the placed densities are 0.57 in the
+west strip, 0.67 in the channels, 0.57 in the east strip and 0.30 to 0.51 in
+the corners and beside the tables (run 08).
+
 Macros are placed R0 or MX only, so that their Metal4 supply pins stay
 vertical and the Metal5 straps cross them.
 
@@ -614,8 +629,13 @@ covers the block's grid from those pins, and the chip's drop adds to it.
 Spare cells
 -----------
 
-Spare cells are placed in compact clusters, about 2% of the standard-cell
-area. Each cluster holds all spare types (at least inverter, buffer, NAND2,
+Spare cells are placed in compact clusters. The plan put them at about 2% of
+the standard-cell area, but the 120 um reach below sets their number, and
+each cluster's contents set its area. A cluster of every type with its scan
+flip-flop takes about 200 um², and the outline needs about 190 clusters (148
+on the grid, 12 along the channels and the rest where the grid leaves a gap
+beside a macro), so the spares take 3.2% of the standard-cell area. The reach
+is the binding target, so the share is accepted as it comes. Each cluster holds all spare types (at least inverter, buffer, NAND2,
 NOR2, AND2, OR2, NAND2B, A21OI, O21AI, XOR2, MUX2, A21O and tie cells) and one
 scan flip-flop, which is placed before the clock tree, clocked by a leaf of
 it and stitched into a scan chain. Clusters near the translators carry extra
@@ -628,7 +648,11 @@ p / √2 + s <= 120 um. A pitch of 140 um gives 99 um and leaves 21 um for the
 cluster radius. Grid points that fall on a macro are lost, so further
 clusters are placed along each macro channel at the same pitch. A cell in an
 80 um channel is then at most √(70² + 40²) = 81 um from a channel cluster.
-Coverage is measured on the routed design.
+Grid points can still leave gaps beside the outer edges of the queue column
+and the tables, so after global placement the flow adds a cluster at the
+placed cell farthest from every cluster, and repeats until every placed cell
+is within reach. Coverage is measured on the
+routed design for every type.
 
 Stepping B
 ==========
