@@ -12,6 +12,8 @@ export KIT_ROOT PLATFORM_DIR
 kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(3)) $(KIT_ROOT)/$(2)/$(1)/$(3))
 CELL_LEFS := $(call kit_view,lef,sg13g2_stdcell,sg13g2_stdcell.lef) \
 	$(foreach macro,$(MACROS),$(call kit_view,lef,sg13g2_sram,$(macro).lef))
+CELL_GDS := $(call kit_view,gds,sg13g2_stdcell,sg13g2_stdcell.gds) \
+	$(foreach macro,$(MACROS),$(call kit_view,gds,sg13g2_sram,$(macro).gds))
 LIBERTY := $(call kit_view,lib,sg13g2_stdcell,sg13g2_stdcell_slow_1p08V_125C.lib) \
 	$(foreach macro,$(MACROS),$(call kit_view,lib,sg13g2_sram,$(macro)_slow_1p08V_125C.lib))
 
@@ -30,8 +32,16 @@ SPARES := $(FLOW)/6_spares.odb
 SCAN_STITCH := $(FLOW)/7_scan_stitch.odb
 DETAIL_PLACE := $(FLOW)/8_detail_place.odb
 PLACED_DEF := $(DETAIL_PLACE:.odb=.def)
+CLOCK_TREE := $(FLOW)/9_clock_tree.odb
+REPAIR := $(FLOW)/10_repair.odb
+GLOBAL_ROUTE := $(FLOW)/11_global_route.odb
+DETAIL_ROUTE := $(FLOW)/12_detail_route.odb
+FINAL := $(FLOW)/final.odb
+FINAL_DEF := $(FINAL:.odb=.def)
+FINAL_GDS := $(FINAL:.odb=.gds)
 
 .PHONY: synth floorplan scan-swap pdn global-place spares scan-stitch detail-place \
+	clock-tree repair global-route detail-route final gds signoff signoff-timing picture-routed \
 	timing layout-ci check-placement equiv early picture check-model function-checks ci clean-flow
 
 synth: $(NETLIST)
@@ -42,6 +52,12 @@ global-place: $(GLOBAL_PLACE)
 spares: $(SPARES)
 scan-stitch: $(SCAN_STITCH)
 detail-place: $(DETAIL_PLACE)
+clock-tree: $(CLOCK_TREE)
+repair: $(REPAIR)
+global-route: $(GLOBAL_ROUTE)
+detail-route: $(DETAIL_ROUTE)
+final: $(FINAL)
+gds: $(FINAL_GDS)
 
 # synthesis, with the functional constraints
 $(NETLIST): $(RTL) tools/synth.tcl constraints/func.sdc
@@ -71,6 +87,62 @@ $(SCAN_STITCH): $(SPARES) flow/scan_stitch.tcl $(SETTINGS)
 
 $(DETAIL_PLACE): $(SCAN_STITCH) flow/detail_place.tcl $(SETTINGS)
 	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/detail_place.tcl,$(@:.odb=.log))
+
+$(CLOCK_TREE): $(DETAIL_PLACE) flow/clock_tree.tcl $(SETTINGS)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/clock_tree.tcl,$(@:.odb=.log))
+	grep -E '^(clock tree|[0-9]+ delay cells)' $(@:.odb=.log)
+
+$(REPAIR): $(CLOCK_TREE) flow/repair.tcl $(SETTINGS)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/repair.tcl,$(@:.odb=.log))
+	grep -E '^(clock tree|(setup|hold) (slow|fast))' $(@:.odb=.log)
+
+$(GLOBAL_ROUTE): $(REPAIR) flow/global_route.tcl $(SETTINGS)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/global_route.tcl,$(@:.odb=.log))
+	grep -E '^(setup|hold) (slow|fast)|GRT-0096|Total' $(@:.odb=.log) | tail -12
+
+$(DETAIL_ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(SETTINGS)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/detail_route.tcl,$(@:.odb=.log))
+	grep -E '^(antenna|router) violations' $(@:.odb=.log)
+
+$(FINAL): $(DETAIL_ROUTE) flow/final.tcl $(SETTINGS)
+	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/final.tcl,$(@:.odb=.log))
+	grep -E '^(clock tree|(setup|hold) (slow|fast))' $(@:.odb=.log)
+
+# the routed layout with the cells' own layouts, merged by KLayout from the DEF
+$(FINAL_GDS): $(FINAL) flow/merge_gds.py
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd lef_files="$(call kit_view,lef,sg13g2_stdcell,sg13g2_tech.lef) $(CELL_LEFS)" \
+		-rd cell_gds="$(CELL_GDS)" -r flow/merge_gds.py > $(@:.gds=_gds.log) 2>&1 \
+		|| { tail -20 $(@:.gds=_gds.log); exit 1; }
+	tail -1 $(@:.gds=_gds.log)
+
+# Sign-off from a clean build: every stage to GDS, the whole sign-off run, then the
+# project's own checks on the final layout. The run takes most of an hour, and
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT := $(FLOW)/signoff
+SIGNOFF_CHECKS := CLOCK_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL:.odb=.v) \
+	CLOCK_SPEF_SLOW="$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null)" \
+	CLOCK_SPEF_FAST="$$(ls $(SIGNOFF_OUT)/parasitics/*fast*.spef 2>/dev/null)"
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	signoff run signoff/copynet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW)/signoff.log 2>&1; \
+		status=$$?; tail -3 $(FLOW)/signoff.log; \
+		$(MAKE) checks $(SIGNOFF_CHECKS) || status=1; exit $$status
+
+# setup, hold and the electrical limits on the present layout, between full runs
+signoff-timing:
+	test -f $(FINAL_DEF)
+	signoff run signoff/copynet.toml --only slack,electrical --out $(FLOW)/signoff-timing \
+		> $(FLOW)/signoff-timing.log 2>&1; status=$$?; tail -3 $(FLOW)/signoff-timing.log; exit $$status
+
+# picture of the routed design for the README
+picture-routed: $(FINAL)
+	mkdir -p doc
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=360 PICTURE_WIRES=1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture_routed.log 2>&1
+	test -s doc/layout.png
 
 # setup and hold at the slow corner in functional mode, clocks ideal
 timing: $(DETAIL_PLACE)
@@ -119,3 +191,72 @@ ci: check-model function-checks layout-ci equiv early
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# checks of the targets that sign-off does not measure: clock tree, spare cells,
+# scan shift and four-state simulation, by default on the flow's newest outputs
+.PHONY: checks check-clock check-spares scan-sim xsim xsim-rtl xsim-netlist
+
+LATEST_DEF = $(lastword $(wildcard $(FLOW)/[2-9]_*.def) $(wildcard $(FLOW)/[1-9][0-9]_*.def) $(wildcard $(FLOW)/final.def))
+LATEST_NETLIST = $(lastword $(wildcard $(FLOW)/[2-9]_*.v) $(wildcard $(FLOW)/[1-9][0-9]_*.v) $(wildcard $(FLOW)/final.v))
+CHECKS = $(FLOW)/checks
+TECH_LEF := $(call kit_view,lef,sg13g2_stdcell,sg13g2_tech.lef)
+LIBERTY_FAST := $(call kit_view,lib,sg13g2_stdcell,sg13g2_stdcell_fast_1p32V_m40C.lib) \
+	$(foreach macro,$(MACROS),$(call kit_view,lib,sg13g2_sram,$(macro)_fast_1p32V_m55C.lib))
+SRAM_MODELS := $(KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/verilog/$(macro).v)
+CELL_MODELS := $(KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+checks: check-clock check-spares scan-sim xsim
+
+# clock tree at both corners, the limits at the slow one: insertion delay limit, skew
+# limit, mean insertion delay at the port registers and its tolerance, in ns
+CLOCK_DEF ?= $(LATEST_DEF)
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_LIMITS ?= 3.0 0.6 2.5 0.25
+CLOCK_VIEWS = CLOCK_DEF="$(CLOCK_DEF)" CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CLOCK_SDC=constraints/func.sdc
+
+check-clock:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_fast.txt $(CHECKS)/clock_slow.txt
+	$(CLOCK_VIEWS) CLOCK_CORNER=fast CLOCK_LIBERTY="$(LIBERTY_FAST)" CLOCK_SPEF="$(CLOCK_SPEF_FAST)" CLOCK_LIMITS= \
+		CLOCK_REPORT=$(CHECKS)/clock_fast.txt \
+		$(call layout_check,scripts/check_clock_tree.tcl,$(CHECKS)/clock_fast.log,$(CHECKS)/clock_fast.txt)
+	$(CLOCK_VIEWS) CLOCK_CORNER=slow CLOCK_LIBERTY="$(LIBERTY)" CLOCK_SPEF="$(CLOCK_SPEF_SLOW)" \
+		CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_REPORT=$(CHECKS)/clock_slow.txt \
+		$(call layout_check,scripts/check_clock_tree.tcl,$(CHECKS)/clock_slow.log,$(CHECKS)/clock_slow.txt)
+
+# spare coverage, share and flip-flops
+SPARES_DEF ?= $(LATEST_DEF)
+
+check-spares:
+	python3 scripts/check_spares.py --def "$(SPARES_DEF)" $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# every chain flushed from scan_in to scan_out in mode shift
+SCAN_NETLIST ?= $(LATEST_NETLIST)
+
+scan-sim:
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py --netlist "$(SCAN_NETLIST)" --out $(CHECKS)/scan/chains.hex
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+		+chains=$(CHECKS)/scan/chains.hex > $(CHECKS)/scan/netlist.f
+	$(call simulate_check,$(CHECKS)/scan/netlist.f,scan_shift_tb,$(CHECKS)/scan/sim.log,SCAN PASS)
+
+# no unknown control output after reset, in the RTL and the synthesized netlist
+XSIM_NETLIST ?= $(NETLIST)
+XSIM_CASE ?= tests/cases/workload.stim.hex
+XSIM_CYCLES ?= 600
+XSIM_RUN = tb/xprop_tb.sv +stimulus=$(XSIM_CASE) +cycles=$(XSIM_CYCLES)
+
+xsim: xsim-rtl xsim-netlist
+
+xsim-rtl:
+	mkdir -p $(CHECKS)/xsim
+	printf '%s\n' $(RTL) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_2.v $(SRAM_MODELS) \
+		$(XSIM_RUN) > $(CHECKS)/xsim/rtl.f
+	$(call simulate_check,$(CHECKS)/xsim/rtl.f,xprop_tb,$(CHECKS)/xsim/rtl.log,XPROP PASS)
+
+xsim-netlist:
+	mkdir -p $(CHECKS)/xsim
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(XSIM_NETLIST) $(XSIM_RUN) > $(CHECKS)/xsim/netlist.f
+	$(call simulate_check,$(CHECKS)/xsim/netlist.f,xprop_tb,$(CHECKS)/xsim/netlist.log,XPROP PASS)

@@ -8,6 +8,9 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 # new cells from spares, stitching and repair join the supplies
 global_connect
 
+# a buffer at every switching port, so that no port meets a register's pin directly
+buffer_ports
+
 # limits first, then setup under ideal clocks
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -221,26 +221,8 @@ foreach row [$block getRows] {
 puts [format "utilization %.3f (planned cells %.0f um2 over free rows %.0f um2)" \
     [expr {$planned_area / $row_area}] $planned_area $row_area]
 
-# zones: free rows against the cells of their units, where a unit's registers stand for it
-# at the block's own ratio of all cells to registers
-set register_area 0.0
-set unit_area {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![dict exists $scan_twin [$master getName]]} continue
-    set area [master_area [$db findMaster [dict get $scan_twin [$master getName]]]]
-    set register_area [expr {$register_area + $area}]
-    dict for {zone patterns} $zone_units {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                if {![dict exists $unit_area $zone]} { dict set unit_area $zone 0.0 }
-                dict set unit_area $zone [expr {[dict get $unit_area $zone] + $area}]
-                break
-            }
-        }
-    }
-}
-set ratio [expr {$planned_area / $register_area}]
+# zones: the free rows of each; placement is not fenced, and the placement check holds
+# the cells that land in each zone to the zone density limit
 foreach {zone corners} $zones {
     lassign [zone_box $zone] x0 y0 x1 y1
     set free 0.0
@@ -250,9 +232,8 @@ foreach {zone corners} $zones {
         set dy [expr {min($y1, [microns [$box yMax]]) - max($y0, [microns [$box yMin]])}]
         if {$dx > 0 && $dy > 0} { set free [expr {$free + $dx * $dy}] }
     }
-    set planned [expr {[dict exists $unit_area $zone] ? [dict get $unit_area $zone] * $ratio : 0.0}]
-    puts [format "zone %-13s free %8.0f um2, planned units %8.0f um2, density %.2f" \
-        $zone $free $planned [expr {$free > 0 ? $planned / $free : 0}]]
+    puts [format "zone %-13s free %8.0f um2, %.3f of the free rows, cells at the outline's density %8.0f um2" \
+        $zone $free [expr {$free / $row_area}] [expr {$free * $planned_area / $row_area}]]
 }
 
 save_stage

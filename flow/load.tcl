@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file normalize [info script]]]
-foreach settings {kit floorplan route} {
+foreach settings {kit floorplan route scan clock} {
     source $flow_dir/settings/$settings.tcl
 }
 set kit_root $::env(KIT_ROOT)
@@ -14,24 +14,46 @@ proc kit_file {kind library name} {
     return $kit_root/$library/$kind/$name
 }
 
-proc read_kit {} {
-    global stdcell_corner macro_corner queue_macro table_macro
+# one corner for placement, several by name once the clock tree stands
+proc read_kit {{corner_names {}}} {
+    global stdcell_corner macro_corner queue_macro table_macro corners
     read_lef [kit_file lef sg13g2_stdcell sg13g2_tech.lef]
     read_lef [kit_file lef sg13g2_stdcell sg13g2_stdcell.lef]
-    read_liberty [kit_file lib sg13g2_stdcell sg13g2_stdcell_$stdcell_corner.lib]
     foreach macro [list $queue_macro $table_macro] {
         read_lef [kit_file lef sg13g2_sram $macro.lef]
-        read_liberty [kit_file lib sg13g2_sram ${macro}_$macro_corner.lib]
+    }
+    if {![llength $corner_names]} {
+        read_liberty [kit_file lib sg13g2_stdcell sg13g2_stdcell_$stdcell_corner.lib]
+        foreach macro [list $queue_macro $table_macro] {
+            read_liberty [kit_file lib sg13g2_sram ${macro}_$macro_corner.lib]
+        }
+        return
+    }
+    define_corners {*}$corner_names
+    foreach corner $corner_names {
+        lassign [dict get $corners $corner] cell_views macro_views
+        read_liberty -corner $corner [kit_file lib sg13g2_stdcell sg13g2_stdcell_$cell_views.lib]
+        foreach macro [list $queue_macro $table_macro] {
+            read_liberty -corner $corner [kit_file lib sg13g2_sram ${macro}_$macro_views.lib]
+        }
     }
 }
 
 # every stage starts from the database of the one before and the merged constraints
-proc open_stage {} {
+proc open_stage {{corner_names {}}} {
     global platform_dir
-    read_kit
+    read_kit $corner_names
     read_db $::env(STAGE_IN)
     read_sdc $::env(FLOW_SDC)
     source $platform_dir/setRC.tcl
+}
+
+# Behind the tree the constraints are read again, so that the port budgets count from the
+# mean clock arrival at the registers; parasitics must stand before, since that mean is timed.
+proc follow_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 proc save_stage {} {
@@ -87,4 +109,100 @@ proc zone_box {zone} {
         dict set edges ${prefix}_n [microns [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]]
     }
     lmap edge [dict get $zones $zone] { dict get $edges $edge }
+}
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        puts [format "setup %s %.3f ns, tns %.3f ns; hold %s %.3f ns" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            $corner [worst_slack -min -corner $corner]]
+    }
+}
+
+# the tree's root: the output of the clock mux, the cell that both clock ports reach
+proc clock_root_net {} {
+    set block [ord::get_db_block]
+    set readers {}
+    foreach port {clk scan_clk} {
+        lappend readers [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { $iterm getInst }]
+    }
+    foreach inst [lindex $readers 0] {
+        if {$inst ni [lindex $readers 1]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+        }
+    }
+    error "no cell joins clk and scan_clk"
+}
+
+# flip-flops at the functional ports, found through buffers and inverters
+proc port_registers {ports} {
+    global scan_twin
+    set twins [dict values $scan_twin]
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[regsub {\[.*} [$term getName] {}] ni $ports} continue
+        set inward [expr {[$term getIoType] eq "INPUT"}]
+        set nets [list [$term getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {$master in $twins} {
+                        dict set found [$inst getName] $inst
+                    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                        foreach other [$inst getITerms] {
+                            if {($inward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    dict values $found
+}
+
+# clock latency of a pin, midway between its early and late arrival
+proc clock_latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# insertion delay over the port registers and skew over every sink, macros included
+proc measure_clock_tree {corner ports} {
+    global scan_twin scan_pins macro_clock_pin
+    set twins [dict values $scan_twin]
+    set port_pins [lmap inst [port_registers $ports] { get_pins [$inst getName]/[dict get $scan_pins clock] }]
+    set port_times [lmap pin $port_pins { clock_latency $pin $corner }]
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $twins} {
+            lappend sinks [$inst getName]/[dict get $scan_pins clock]
+        } elseif {[$master getType] eq "BLOCK"} {
+            lappend sinks [$inst getName]/$macro_clock_pin
+        }
+    }
+    set times [lmap name $sinks { clock_latency [get_pins $name] $corner }]
+    dict create corner $corner ports [llength $port_times] \
+        mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}] \
+        port_first [tcl::mathfunc::min {*}$port_times] port_last [tcl::mathfunc::max {*}$port_times] \
+        sinks [llength $times] first [tcl::mathfunc::min {*}$times] last [tcl::mathfunc::max {*}$times] \
+        skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc report_clock_tree {measure} {
+    dict with measure {
+        puts [format "clock tree %s: insertion %.3f ns over %d port registers (%.3f to %.3f), %d sinks from %.3f to %.3f ns, skew %.3f ns" \
+            $corner $mean $ports $port_first $port_last $sinks $first $last $skew]
+    }
 }

@@ -12,18 +12,14 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid
+# core grid: rails and upright TopMetal1 straps, which carry the block's supply pins
+# Metal5 carries no core straps: joined to the rails below them along their length, they
+# formed via walls on Metal2 to Metal4 that no upright wire could cross.
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer -starts_with POWER
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $strap_width \
-    -pitch $strap_pitch -offset $strap_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
     -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers [list $rail_layer $top_strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer $top_strap_layer]
-# the rails next to a Metal5 strap have no room for a stack to TopMetal1, so the
-# rail under each strap is joined to it along its length
-add_pdn_connect -grid core -layers [list $rail_layer $strap_layer]
 
 # SRAM grid: Metal5 across the upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE \

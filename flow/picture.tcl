@@ -15,4 +15,13 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Special nets" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
+
+# signal wires of a routed design on top of the cells
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Layers/TopMetal2" visible false
+}
 save_image -resolution $microns_per_pixel $::env(PICTURE_PNG)

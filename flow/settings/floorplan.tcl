@@ -24,7 +24,8 @@ set west_pins {in_data in_valid in_soc}
 set east_pins {out_data out_valid out_soc}
 set north_pins {clk scan_clk rst_n slot_sync test_mode scan_en}
 
-# zones, bounded by the core, the queue column and the tables, each with its units
+# zones, bounded by the core, the queue column and the tables; cells are placed freely
+# and each zone's density is held at placement
 set zones {
     north_west {core_w col_n tab_w core_n}
     tables_north {tab_w col_n tab_e core_n}
@@ -35,16 +36,6 @@ set zones {
     south_west {core_w core_s tab_w col_s}
     tables_south {tab_w core_s tab_e col_s}
     south_east {tab_e core_s core_e col_s}
-}
-set zone_units {
-    north_west {*u_running_adder.*}
-    tables_north {*g_table*0*.u_table.* *g_table*1*.u_table.*}
-    north_east {*u_config.*}
-    west {*u_ingress.* *u_concentrator.* *u_queue.g_writer*}
-    channels {*u_queue.g_macro*}
-    east {*u_banyan.* *u_translator.*}
-    south_west {*u_queue.u_tag_array.*}
-    tables_south {*g_table*2*.u_table.* *g_table*3*.u_table.*}
 }
 
 # limits held at placement

@@ -3,6 +3,12 @@ set row_height 3.78
 set site_width 0.48
 set stdcell_corner slow_1p08V_125C
 set macro_corner slow_1p08V_125C
+
+# both corners once the clock tree stands: name, cell views, macro views
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
 set queue_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 

@@ -6,3 +6,10 @@ set forbidden_layers {TopMetal2}
 
 # global route adjustments by layer, lighter above Metal3
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# antennas: diodes and repeaters keep this share below the rule's ratios
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill cells alone, since the kit's decap cells break rule M1.b beside some cells
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

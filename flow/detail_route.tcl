@@ -1,0 +1,21 @@
+source [file dirname [info script]]/load.tcl
+source $flow_dir/settings/place.tcl
+
+open_stage {slow fast}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
+
+set violations [file rootname $::env(STAGE_OUT)]_drc.rpt
+detailed_route -output_drc $violations -bottom_routing_layer $routing_layer_bottom \
+    -top_routing_layer $routing_layer_top
+
+# antennas the router could not cure get diodes or repeaters, and the touched nets are routed again
+if {[check_antennas]} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $violations -bottom_routing_layer $routing_layer_bottom \
+        -top_routing_layer $routing_layer_top
+}
+puts "antenna violations [check_antennas]"
+puts "router violations [detailed_route_num_drvs]"
+
+save_stage

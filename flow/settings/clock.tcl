@@ -1,0 +1,15 @@
+# tree: the kit's fanout limit of 8 binds clock nets too
+set clock_fanout 8
+set clock_max_skew 0.3
+set macro_clock_pin A_CLK
+
+# insertion delay agreed with the neighbouring blocks, as the mean over the port
+# registers at the slow corner
+set insertion_target 2.5
+set insertion_tolerance 0.25
+set insertion_limit 3.0
+set skew_limit 0.6
+set port_register_ports {in_data in_valid in_soc slot_sync queue_ready out_data out_valid out_soc}
+
+# cells that make up the rest of the insertion delay at the root
+set root_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
