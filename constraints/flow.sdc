@@ -34,10 +34,14 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports slot_sync]
 
 # queue ready and copy streams
 set_output_delay {*}$core_outside -max 4.6 [get_ports queue_ready]
-set_output_delay {*}$core_outside -min 0.0 [get_ports queue_ready]
+# Outputs hold 0.55 ns past this block's mean clock arrival: neighbours built
+# within the 0.25 ns insertion tolerance can capture up to 0.5 ns later, plus
+# the 50 ps hold uncertainty.
+set_output_delay {*}$core_outside -min -0.55 [get_ports queue_ready]
 set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
 set_output_delay {*}$core_outside -max 3.0 $copies
-set_output_delay {*}$core_outside -min 0.0 $copies
+# the same hold past the mean arrival as queue_ready
+set_output_delay {*}$core_outside -min -0.55 $copies
 
 # scan ports and test controls
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]

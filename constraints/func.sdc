@@ -34,12 +34,16 @@ set_input_delay {*}$outside -min 0.0 [get_ports slot_sync]
 
 # queue ready
 set_output_delay {*}$outside -max 4.6 [get_ports queue_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports queue_ready]
+# Outputs hold 0.55 ns past this block's mean clock arrival: neighbours built
+# within the 0.25 ns insertion tolerance can capture up to 0.5 ns later, plus
+# the 50 ps hold uncertainty.
+set_output_delay {*}$outside -min -0.55 [get_ports queue_ready]
 
 # copy streams
 set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
 set_output_delay {*}$outside -max 3.0 $copies
-set_output_delay {*}$outside -min 0.0 $copies
+# the same hold past the mean arrival as queue_ready
+set_output_delay {*}$outside -min -0.55 $copies
 
 # reset
 # rst_n is asynchronous at the pin and enters through the two-flop synchroniser, so its

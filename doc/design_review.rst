@@ -232,10 +232,12 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
        the chip's drop to those pins adds to it: a block at 22 mV and 6 mV in
        the chip's TopMetal2 leave 28 mV (2.3%) at the cells.
      - The limit is shared: 1.5% for the block's grid from its TopMetal1
-       pins, set as a tighter bar in the block's sign-off configuration, and
-       at most 0.5% at those pins for the chip, stated in the integration
-       notes with the strap pitch.
-     - Planned: sign-off's IR check at 1.5%.
+       pins and at most 0.5% at those pins for the chip, stated in the
+       integration notes with the strap pitch. The locked bar of sign-off
+       stays at 2%, because a project file cannot set a bar that the locked
+       file sets, so the README holds sign-off's figure to 1.5%.
+     - Sign-off's IR check: 0.134% on the worse rail at a 600 um TopMetal2
+       pitch (run 12).
    * - DR-22
      - minor
      - The outline was sized with spare cells at 2% of the standard-cell area

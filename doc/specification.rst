@@ -429,8 +429,10 @@ Clocks and modes
 Mode func has ``test_mode`` = 0 and ``scan_en`` = 0, and mode shift has both
 at 1. The two clocks are never active together. ``cn_clock_mux`` selects
 ``scan_clk`` when ``test_mode`` is 1, and its output is the root of the one
-clock tree. The clock enters at the north edge and reaches each macro channel
-from both ends.
+clock tree. The clock enters at the north edge. The tree is one balanced tree
+from the multiplexer through the clock gates to every flip-flop and every
+macro clock pin, with a fanout of at most 8, and a delay cell between the
+multiplexer and the tree brings the insertion delay to its target.
 
 The tree is built to an insertion delay of 2.5 ns with a tolerance of 0.25 ns
 at the slow corner, taken as the mean over the port registers. The limit is
@@ -591,7 +593,7 @@ west strip, 0.67 in the channels, 0.57 in the east strip and 0.30 to 0.51 in
 the corners and beside the tables (run 08).
 
 Macros are placed R0 or MX only, so that their Metal4 supply pins stay
-vertical and the Metal5 straps cross them.
+vertical and the Metal5 straps of the macro grid cross them.
 
 Pins
 ----
@@ -619,12 +621,19 @@ follow in order.
 Layers and power grid
 ---------------------
 
-Signals route on Metal1 to Metal5 and TopMetal1. The grid uses Metal1 rails,
-horizontal Metal5 straps and vertical TopMetal1 straps, which carry the
-block's supply pins. TopMetal2 belongs to the chip. The block is fed where the
-chip's TopMetal2 straps cross the TopMetal1 pins, at a pitch that the
-integration notes state as a requirement on the chip. The 2% IR-drop limit
-covers the block's grid from those pins, and the chip's drop adds to it.
+Signals route on Metal1 to Metal5 and TopMetal1. The grid uses Metal1 rails
+and vertical TopMetal1 straps, 5 um wide, VDD and VSS alternating 37.8 um
+apart, which carry the block's supply pins. The rails join the straps through
+via stacks where they cross. Horizontal Metal5 straps run only over the SRAMs,
+across their upright Metal4 supply pins. Over the core they are left out,
+because a Metal5 strap joined to the rail under it needs a via array along its
+whole length, and those arrays walled off every vertical wire on Metal2 to
+Metal4 (run 10: 67,954 tracks of global-route overflow). TopMetal2 belongs to
+the chip. The block is fed where the chip's TopMetal2 straps cross the
+TopMetal1 pins, at a pitch that the integration notes state as a requirement
+on the chip. The IR-drop limit of 2% is shared with the chip, because the
+drops add: the block's grid is held to 1.5% from its pins, and the chip to
+0.5% up to them.
 
 Spare cells
 -----------
