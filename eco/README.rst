@@ -21,10 +21,13 @@ patches are independent and also apply together.
      - A data copy whose table entry is invalid is marked for discard and sets
        ``STATUS[0]``
 
-The gate counts below are made on the stepping A netlist of the flow's
-synthesis (53,014 cells). Instance names in that netlist change from run to
-run, so the taps are given by register name and function, and the ECO scripts
-find them by query.
+The gate counts below are made on the stepping A netlist that the flow writes
+after detailed placement, with ``ADMIT_WINDOW`` at 8 (61,537 instances, spare
+cells, scan flip-flops, scan chains and placement repair buffers included).
+That is the netlist the ECO scripts will meet, short of the clock tree and
+routing repair. Instance and net names in it change from run to run, so the
+names given below hold for this netlist only, and the ECO scripts find each tap
+by register name and function.
 
 Change 1: output 15 reserved
 ----------------------------
@@ -63,93 +66,127 @@ and ``COPIES_SENT`` counts the copies that leave. ``CELLS_ADMITTED`` takes the
 count after the cut, so a cell that waits is counted once, in the slot that
 admits it.
 
-Nets tapped in stepping A:
+Nets and pins tapped in the placed netlist:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
-   * - Net
+   * - Net or pin
      - Use
    * - ``u_running_adder.run_count[4:0]``, Q
-     - input of the decrement, and the new source of the hold path and
+     - input of the decrement, and again the only source of the hold path,
+       ``previous_count`` and the scan chain
+   * - ``u_running_adder.run_count[4:0]``, Q_N
+     - unconnected in stepping A. Bits 0, 2 and 4 feed the decrement, and
+       every bit takes back the complemented loads of the hold path and
        ``previous_count``
    * - ``u_running_adder.run_total[4]``, Q
      - full run
    * - ``u_running_adder.reserve_out15``, Q
      - enable
-   * - data input of the ``run_end[0]`` update (``prefix[0][0]``, buffered)
-     - moved behind the lone-run gate
-   * - data input of the ``out_active[15]`` update (inverted owner bit)
-     - moved behind the full-run gate
+   * - ``u_running_adder.prefix[0][0]``, Q
+     - lone-run gate
+   * - pin B1 of ``_066600_`` (A22OI of the ``run_end[0]`` update), now on
+       ``_004185_`` (inverted ``prefix[0][0]``)
+     - moved to the output of ``end``
+   * - ``_010467_`` (O21AI ``_046678_``, inverted owner bit 15), and its only
+       load, pin B2 of ``_046680_`` (A22OI of the ``out_active[15]`` update)
+     - input of ``active``, and the pin moved to its output
 
-In the stepping A netlist the count bits feed the decodes, the register's own
-hold path and ``previous_count`` through shared buffers and inverters. Every
-load gate serves one side only, so the split is made on the buffer and
-inverter tree: loads of the hold path and ``previous_count`` move to the
-register output (or stay on the existing inverter where they need the
-complement), and the rest of the tree moves to the new count. Bits 0 to 3 have
-an inverter that serves both sides, so those bits need the new count in both
-polarities. That costs four gates.
+The scan swap gives the five ``run_count`` flip-flops the both-output twin
+(sg13g2_sdfrbp_1), so Q_N is there but drives nothing. With Q_N available the
+count split needs no gate. The whole buffer and inverter tree of each count
+bit moves to ``run_cells``, and the loads in it that belong to the hold path,
+``previous_count`` or the scan chain go back to Q or Q_N of their flip-flop by
+their polarity:
 
-.. list-table:: Change 1, hand gate list (21 gates)
+.. list-table:: Loads returned to the count register
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 10 60 30
+
+   * - Bit
+     - Load pins
+     - Source
+   * - 0
+     - ``_048274_`` B1
+     - Q_N
+   * - 1
+     - ``_048280_`` B1
+     - Q_N
+   * - 1
+     - ``_046401_`` B1, SCD of ``u_running_adder.present[4]``
+     - Q
+   * - 2
+     - ``_048284_`` B2
+     - Q_N
+   * - 2
+     - ``_046403_`` B1
+     - Q
+   * - 3
+     - ``_048287_`` A2
+     - Q_N
+   * - 3
+     - ``_046405_`` B1, SCD of ``u_running_adder.near_sum[2][1]``
+     - Q
+   * - 4
+     - ``_046408_`` A2, ``_048288_`` A
+     - Q_N
+
+The loads of this kind that sit directly on Q stay there, so the scan chain is
+unchanged. Change 1 makes 30 pin connections in all, the five Q_N pins
+included.
+
+.. list-table:: Change 1, hand gate list (15 gates)
+   :header-rows: 1
+   :widths: 16 12 72
 
    * - Gate
      - Type
      - Function
-   * - ``nk``
-     - NAND2
-     - not (``reserve_out15`` and ``run_total[4]``)
-   * - ``a``
-     - NOR2
-     - count bits 4 and 3 clear
-   * - ``b``
-     - NOR2
-     - count bits 2 and 1 clear
-   * - ``ngn``
+   * - ``full``
      - AND2
-     - ``run_count < 2``
-   * - ``ncut``
+     - ``reserve_out15`` and ``run_total[4]``
+   * - ``high``, ``low``
      - OR2
-     - not cut
-   * - ``x0``, ``bit0``
-     - XOR2, INV
-     - ``run_cells[0]`` in both polarities
-   * - ``b1``
+     - count bits 4 or 3, count bits 2 or 1
+   * - ``ncut``
+     - O21AI
+     - not cut, that is not (``full`` and count of 2 or more)
+   * - ``bit0``
+     - XOR2
+     - ``run_cells[0]``, from Q_N of bit 0 and ``ncut``
+   * - ``borrow1``
      - NOR2
      - borrow into bit 1
-   * - ``bit1``, ``nbit1``
-     - XOR2, INV
-     - ``run_cells[1]`` in both polarities
-   * - ``nb2``
+   * - ``bit1``
+     - XOR2
+     - ``run_cells[1]``
+   * - ``borrow2_n``
      - NAND2B
      - no borrow into bit 2
-   * - ``x2``, ``bit2``
-     - XOR2, INV
-     - ``run_cells[2]`` in both polarities
-   * - ``nb3``
-     - NAND2
-     - no borrow into bit 3
-   * - ``x3``, ``bit3``
-     - XOR2, INV
-     - ``run_cells[3]`` in both polarities
-   * - ``b4``
+   * - ``bit2``
+     - XOR2
+     - ``run_cells[2]``, from Q_N of bit 2
+   * - ``borrow3``
      - NOR2
-     - borrow into bit 4
+     - borrow into bit 3
+   * - ``bit3``
+     - XOR2
+     - ``run_cells[3]``
+   * - ``borrow4_n``
+     - NAND2B
+     - no borrow into bit 4
    * - ``bit4``
      - XOR2
-     - ``run_cells[4]``
-   * - ``nlone``
-     - NAND2B
-     - not a lone full run
+     - ``run_cells[4]``, from Q_N of bit 4
    * - ``end``
-     - NAND2B
-     - ``prefix[0][0]`` or lone, into the ``run_end[0]`` update
+     - A21OI
+     - not ``prefix[0][0]`` and not lone, into the ``run_end[0]`` update. A
+       lone full run is ``full`` and ``ncut``.
    * - ``active``
-     - NAND2B
-     - inverted owner bit or full run, into the ``out_active[15]`` update
+     - OR2
+     - inverted owner bit or ``full``, into the ``out_active[15]`` update
 
 Change 2: invalid table entries
 -------------------------------
@@ -175,33 +212,40 @@ The flag is held in the kept ``u_config.status_flag`` flip-flop of stepping A,
 which is already reset by the internal reset and read through ``STATUS[0]``,
 so the cluster's spare flip-flop is not needed.
 
-Nets tapped in stepping A:
+Nets and pins tapped in the placed netlist:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - Net
+   * - Net or pin
      - Use
    * - ``g_translator[o].u_translator.entry_valid``, Q_N
-     - invalid entry, one per translator
+     - invalid entry, one per translator. The flip-flops are
+       sg13g2_sdfrbp_1 and Q_N drives nothing in stepping A.
    * - data input of ``g_translator[o].u_translator.out_soc``
      - start of a copy
    * - data input of ``g_translator[o].u_translator.out_data[14]``
      - moved behind the A21O
-   * - ``g_table[t].u_table.entry[31]``, inverted (existing inverters)
-     - invalid capture
+   * - ``_036871_``, ``_002364_``, ``_036877_``, ``_036874_``
+     - invalid capture of tables 0 to 3, the outputs of the inverters
+       ``_073082_``, ``_038574_``, ``_073088_`` and ``_073085_`` on
+       ``g_table[t].u_table.entry[31]``
    * - ``u_running_adder.out_active[0]``, ``[4]``, ``[8]``, ``[12]``, Q
      - table t serves a data copy
    * - ``u_ingress.slot_cycle[4:1]``, Q
      - cycle 22 to 31
    * - ``u_config.status_flag``, Q and D
-     - sticky flag, its hold loop replaced
+     - sticky flag. In stepping A its D pin is tied to its own Q.
 
-The valid flip-flops have no inverted output in the synthesized netlist. The
-scan swap turns them into sg13g2_sdfrbp_1, which has one. Synthesis placed an
-inverter on each capture bit 31 (it feeds the translators' valid logic), and
-the count of 23 uses those inverters.
+Change 2 makes 33 pin connections, the 16 Q_N pins included.
+
+The capture flip-flops of table bit 31 have no inverted output in this
+netlist. They are on the scan swap's list of both-output registers, but the
+pattern there (``*u_table.entry?31?*``) does not match the names in the
+database, whose brackets are escaped (``entry\[31\]``), so they stay
+sg13g2_sdfrbpq_1. Synthesis placed one inverter on each of them for the
+translators' valid logic, and the count of 23 uses those inverters.
 
 .. list-table:: Change 2, hand gate list (23 gates)
    :header-rows: 1
@@ -235,33 +279,28 @@ Gate counts
 The synthesized counts come from the delta function alone, mapped to the
 kit's slow library with every cell but the spare types excluded, once with the
 flow's synthesis tool and once with Yosys and ABC. The hand gate lists were
-checked against the delta function on every input, and the A netlist with the
-hand changes applied was proved equal to the patched RTL by the flow's
+checked against the delta function on every input. The placed netlist with
+each hand change applied was proved equal to its patched RTL by the flow's
 equivalence checker.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 12 16 14 10
 
-   * - Change, on stepping A as it stands
+   * - Change, on the placed netlist at window 8
      - Hand
      - Flow synthesis
      - Yosys, ABC
      - Limit
-   * - 1, count split in both polarities
-     - 21
-     - 21
-     - 24
+   * - 1, Q_N of the count flip-flops connected
+     - 15
+     - 19
+     - 19
      - 30
    * - 2, capture bit 31 inverters present
      - 23
      - 23
      - 24
-     - 30
-   * - 1, with Q_N on the ``run_count`` flip-flops
-     - 17
-     - 19
-     - 19
      - 30
    * - 2, without the capture bit 31 inverters
      - 26
@@ -269,7 +308,32 @@ equivalence checker.
      - 26
      - 30
 
-Both changes fit within 30 gates on stepping A as it stands.
+The synthesized delta of change 1 sees the count in one polarity only. Both
+tools spend an inverter on count bit 4 that Q_N gives for free (18 with it),
+and neither finds the shared ``full`` and ``ncut`` terms of the hand list, so
+their figure is an upper bound. The first counts, on the synthesized netlist
+at window 16 without scan swap or repair, were 21 and 23.
+
+Both changes fit within 30 gates on the placed stepping A netlist.
+
+What still depends on synthesis
+-------------------------------
+
+The count split of change 1 no longer depends on how the count bits are
+buffered, because every load that stays with the register can take Q or Q_N.
+Without Q_N it would need an inverter kept on each register for the
+complemented hold and ``previous_count`` loads. This netlist has two or more
+inverters on every count bit (repair added some), so it could still be done at
+15 gates by reassigning them, but that was counted by hand only and a later
+repair need not keep them. Change 1 still relies on two taps that synthesis
+chose: ``run_end[0]`` takes inverted ``prefix[0][0]`` on a pin of its own, and
+the inverted owner bit 15 has one load. If either were shared with other logic
+or came in the other polarity, change 1 could need one gate more.
+
+Change 2 depends on the four capture bit 31 inverters. If a later synthesis
+drops them, it rises to 26 gates, still within the limit. Matching the
+both-output pattern to the escaped names (``*u_table.entry??31??*``, for
+example) would give those flip-flops Q_N and remove the dependence.
 
 Spare cells needed
 ------------------
@@ -282,9 +346,9 @@ Spare cells needed
      - Types
      - Where
    * - 1
-     - XOR2 5, NOR2 4, NAND2B 4, INV 4, NAND2 2, AND2 1, OR2 1
+     - XOR2 5, OR2 3, NOR2 2, NAND2B 2, AND2 1, O21AI 1, A21OI 1
      - running adder zone (north-west corner). With one cell of each type per
-       cluster, the five XOR2 come from five clusters.
+       cluster, the five XOR2 and three OR2 come from five clusters.
    * - 2
      - A21O 16
      - one within reach of each translator's output register (east edge).
@@ -294,22 +358,14 @@ Spare cells needed
      - between the table captures, the running adder and ``cn_config``. One
        A21O of an ordinary cluster each.
 
-Recommended hooks before RTL freeze
------------------------------------
+Hooks
+-----
 
-Neither change needs a new hook, but two cheap ones remove the dependence on
-how synthesis shares cells:
-
-* Give the ``run_count`` flip-flops both outputs (add them to the scan swap's
-  list of both-output registers, as for the translators' valid bits). The hold
-  path and ``previous_count`` then take the complement from Q_N, and change 1
-  drops to 17 gates.
-* Give the capture flip-flops of table bit 31 both outputs. Change 2 then
-  stays at 23 gates even if a later synthesis drops the inverters that it now
-  taps, where it would otherwise rise to 26.
-
-The specification places the flag in a spare flip-flop. The kept
-``status_flag`` register serves better and should be named there instead.
+The count flip-flops and the translators' valid bits have both outputs in the
+placed netlist, as change 1 and change 2 need. The capture flip-flops of table
+bit 31 do not, for the reason given under change 2. The specification places
+the flag in a spare flip-flop. The kept ``status_flag`` register serves better
+and should be named there instead.
 
 Tests for stepping B
 --------------------
@@ -345,15 +401,21 @@ Work left for the ECO scripts
 -----------------------------
 
 The scripts run on the routed stepping A database. They find each tap by
-register name and function, split the ``run_count`` trees as described above
-(repair may have added buffers), and take the nearest free spares of the
+register name and function, move each count bit's tree to ``run_cells`` and
+its register-side loads back to Q or Q_N as described above (repair after
+placement may have added buffers), and take the nearest free spares of the
 listed types. They connect the valid flip-flops' Q_N pins and replace the
 ``status_flag`` hold loop, then route the changed nets on the metal layers
 only. Afterwards the database must be proved equal to the patched RTL, signed
 off to the same limits with stepping A frozen, and compared with stepping A
-layer by layer. Change 1 adds about five gate levels between the count
-registers and the decodes registered one cycle later, across the distance from
-the running adder to the queue column, so its timing must be checked there.
+layer by layer.
+
+Change 1 puts up to six gate levels (bit 4) between the count registers and
+the decodes registered one cycle later, across the distance from the running
+adder to the queue column. Each XOR2 spare also takes over the whole tree that
+its flip-flop drove, which for bit 1 holds an inv_4, an and2_2, a NAND2 and a
+buffer, so the sizing that repair chose is lost. Its timing must be checked
+there.
 
 What was run
 ------------
@@ -364,22 +426,26 @@ What was run
 
    * - Check
      - Result
-   * - Lint (Verilator, -Wall) of each patched copy and both together
+   * - ``patch -p1 --dry-run`` of each patch on a copy of the tree, and the
+       second on a copy with the first applied
+     - every hunk applies, without offset or fuzz
+   * - Lint in the simulator (Verilator options, -Wall) of each patched copy
+       and both together
      - no findings in ``rtl/``
-   * - Testbench in Verilator, committed cases, stepping A
-     - 11 of 11 pass
-   * - Same, with change 1
-     - ``config`` and ``random1`` fail, because they set ``CONTROL[0]`` and
-       expect stepping A (output 15 and cut cells missing), others pass
-   * - Same, with change 2
-     - ``random1`` and ``random2`` fail, because they write invalid entries
-       (discard set on those copies), others pass
-   * - Cases regenerated from the model with ``CONTROL[0]`` held clear and
-       every entry valid, stepping A, each change, both
+   * - Testbench, cases regenerated from the model with ``CONTROL[0]`` held
+       clear and every entry valid, stepping A, each change, both
      - 11 of 11 pass in each
-   * - Stepping A netlist with the hand changes, against the patched RTL
-     - equal for both changes. Change 1's netlist against change 2's RTL is
-       found unequal.
+   * - Testbench, committed cases, with change 1
+     - ``config`` and ``random1`` fail, because they set ``CONTROL[0]``,
+       ``random2`` and ``workload`` pass (only these four were run)
+   * - Testbench, committed cases, with change 2
+     - ``random1`` and ``random2`` fail, because they write invalid entries,
+       ``workload`` and ``config`` pass (only these four were run)
+   * - Placed netlist with the hand change, against the patched RTL
+     - equal for change 1 and for change 2
+   * - Placed netlist with change 1, against the RTL of change 2
+     - found unequal, as it must be
 
 No stepping B testbench exists yet, so the new behaviour itself was not
-simulated beyond the failures listed above.
+simulated beyond the failures listed above. The timing of the changed
+netlists was not checked.

@@ -11,7 +11,8 @@ set hook_registers {
 }
 
 # hooks that stepping B reads inverted: translator valid bits, run count, table bit 31
-set both_outputs {*u_translator.entry_valid* *u_running_adder.run_count?* *u_table.entry?31?*}
+# (instance names keep their escaped brackets, so a bracket is two characters)
+set both_outputs {*u_translator.entry_valid* *u_running_adder.run_count?* *u_table.entry??31??*}
 
 # first stage of the reset synchroniser, never the end of a chain
 set reset_sync_first {*u_reset_sync.stage1*}
