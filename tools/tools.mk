@@ -16,9 +16,12 @@ define synthesize
 	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(1)/synth.log
 endef
 
+# options and steps of the layout tool's own, read by the flow's scripts
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # one layout stage: $(1) script, $(2) log; STAGE_IN and STAGE_OUT come from the caller
 define layout
-	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 		|| { grep -E 'ERROR|Error|FAIL' $(2) | tail -20; tail -5 $(2); exit 1; }
 endef
 
