@@ -19,7 +19,7 @@ LIBERTY := $(call kit_view,lib,sg13g2_stdcell,sg13g2_stdcell_slow_1p08V_125C.lib
 
 include tools/tools.mk
 
-SETTINGS := $(wildcard flow/settings/*.tcl) flow/load.tcl
+SETTINGS := $(wildcard flow/settings/*.tcl) flow/load.tcl $(LAYOUT_HOOKS)
 FLOW_SDC := constraints/flow.sdc
 export FLOW_SDC
 
@@ -102,7 +102,7 @@ $(GLOBAL_ROUTE): $(REPAIR) flow/global_route.tcl $(SETTINGS)
 
 $(DETAIL_ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(SETTINGS)
 	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/detail_route.tcl,$(@:.odb=.log))
-	grep -E '^(antenna|router) violations' $(@:.odb=.log)
+	grep -E '^(antenna|router) violations|^(setup|hold) (slow|fast)' $(@:.odb=.log)
 
 $(FINAL): $(DETAIL_ROUTE) flow/final.tcl $(SETTINGS)
 	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/final.tcl,$(@:.odb=.log))

@@ -29,7 +29,7 @@ if {$spares_off_tree} { error "$spares_off_tree spare flip-flops are not on a le
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
+global_route {*}$global_route_options
 estimate_parasitics -global_routing
 set root [clock_root_net]
 set mux [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
@@ -87,7 +87,7 @@ puts "[llength $added] delay cells at the root of the tree: [join $added {, }]"
 
 detailed_placement
 check_placement -verbose
-global_route
+global_route {*}$global_route_options
 estimate_parasitics -global_routing
 
 # insertion delay and skew at both corners

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/repair.tcl
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells
@@ -15,6 +16,17 @@ if {[check_antennas]} {
     detailed_route -output_drc $violations -bottom_routing_layer $routing_layer_bottom \
         -top_routing_layer $routing_layer_top
 }
+
+# hold and limits on extracted wires at both corners; new cells are placed and routed in place
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+follow_tree
+extract_parasitics -for_timing -ext_model_file $rules
+report_corners
+repair_routed $rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_corners
+
 puts "antenna violations [check_antennas]"
 puts "router violations [detailed_route_num_drvs]"
 

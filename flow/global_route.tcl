@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/place.tcl
-source $flow_dir/settings/repair.tcl
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells
@@ -11,18 +10,13 @@ foreach {layer adjustment} $layer_adjustment {
 
 # an edge left short of tracks stops the stage
 set congestion [file rootname $::env(STAGE_OUT)]_congestion.rpt
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -verbose {*}$global_route_options
 
+# Hold is left to the detailed routing stage, where it is repaired on extracted wires.
+# Repaired here on the estimates, it still came out 0.05 ns short, and the incremental
+# route of its buffers added overflow that no later step removed.
 estimate_parasitics -global_routing
 follow_tree
-estimate_parasitics -global_routing
-report_corners
-
-# hold again on the routes' parasitics; the moved and new cells are routed incrementally
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corners
 report_checks -path_delay max -corner slow -group_path_count 10 -format end

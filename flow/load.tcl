@@ -2,6 +2,16 @@ set flow_dir [file dirname [file normalize [info script]]]
 foreach settings {kit floorplan route scan clock} {
     source $flow_dir/settings/$settings.tcl
 }
+
+# options and steps that only the present layout tool takes
+set global_route_options {}
+proc repair_routed {rules} {
+    error "the layout tool has no hook for repair on a routed design"
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 set kit_root $::env(KIT_ROOT)
 set platform_dir $::env(PLATFORM_DIR)
 

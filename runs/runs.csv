@@ -14,3 +14,9 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 11-first-route,ADMIT_WINDOW 8,GDS,1.292,0.000,0.035,254,0,1286573,0.530,64965,extracted by the flow; router and antenna violations 0; utilization and channels over the placement bars after tree and hold buffers
 12-first-signoff,ADMIT_WINDOW 8,sign-off,1.225,0.000,0.022,254,0,1286573,0.530,64953,SIGNOFF FAIL: electrical (93 ports without buffer) and mutants (bench did not start); IR 0.134% at a 600 um TopMetal2 pitch
 12-first-signoff,ADMIT_WINDOW 8,sign-off (slack and electrical only),1.059,0.000,0.041,375,0,1283363,0.529,64755,port buffers and root delay timed on global routes; electrical and slack pass; insertion 2.56 ns and skew 0.48 ns at slow
+13-rebuild,ADMIT_WINDOW 8,global route,0.908,0.000,0.100,243,not run,,0.473,,output hold -0.55 ns and spares at 3.3%; die 1622.40 x 2273.04 um; overflow over the macros on TopMetal1 and in the tables' channel; skew 0.455 ns on global routes
+14-tree-and-channels,ADMIT_WINDOW 8,GDS and sign-off slack,1.085,0.000,0.029,1,0 (router),,,,tree skew limit 0.15 ns; tables' channel 80 um; TopMetal1 unadjusted; 5 tracks after hold repair on global routes; skew 0.257 ns; SIGNOFF electrical 1 pin 316 fF
+15-routed-repair,ADMIT_WINDOW 8,GDS and sign-off slack,1.041,0.000,0.115,262,0 (router),,,,hold repaired after detailed routing; overflow 262 after the bit 31 scan twin fix moved the placement; SIGNOFF electrical 1 pin 309 fF
+16-layer-adjustment,ADMIT_WINDOW 8,GDS and sign-off slack,1.028,0.000,0.116,1,0 (router),1309041,0.534,,platform adjustment 0.05 below TopMetal1; electrical and slack pass; insertion 2.652 ns and skew 0.211 ns at slow
+16b-tables-in-line,ADMIT_WINDOW 8,GDS and sign-off slack,0.620,0.000,0.116,0,0 (router),1310650,0.534,68065,tables 48.8 um east so their west edge meets the column's; electrical and slack pass; setup path through a NAND2_1 on 214 fF
+17-signoff,ADMIT_WINDOW 8,sign-off,0.620,0.000,0.116,0,0,1310650,0.534,68065,SIGNOFF PASS (28 passed) from a clean copy; own checks pass; skew 0.280 ns and insertion 2.616 ns at slow; IR 0.218% (VSS); 94.91 mW

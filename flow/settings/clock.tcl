@@ -1,6 +1,7 @@
 # tree: the kit's fanout limit of 8 binds clock nets too
 set clock_fanout 8
-set clock_max_skew 0.3
+# the tree's own skew; routing and extraction added up to 0.17 ns to it before
+set clock_max_skew 0.15
 set macro_clock_pin A_CLK
 
 # insertion delay agreed with the neighbouring blocks, as the mean over the port

@@ -2,9 +2,10 @@ set utilization 0.47
 set aspect 1.4
 set core_margin 10.08
 
-# a fixed outline replaces the computed one once the RTL is frozen
-set die_width {}
-set die_height {}
+# Fixed outline, computed at spare_share 0.033 from the window-8 netlist: 1602.24 x
+# 2252.88 um of core in 596 rows of 3338 sites. Cleared, the outline follows the netlist.
+set die_width 1622.40
+set die_height 2273.04
 
 # spare clusters and the scan swap are counted before they exist; the 120 um
 # reach sets the spare share, measured at 3.2% (run 08)
@@ -14,9 +15,13 @@ set spare_share 0.033
 set macro_halo 5.0
 set row_min_width 80.0
 set queue_channel 80.0
-set table_channel 60.0
+# The tables' channel is as wide as the queue channels: at 60 um its east half, which
+# carries the table pins, their registers and queue 0's reader, overflowed at global route.
+set table_channel 80.0
 set table_gap 0.0
-set table_shift 60.0
+# the tables' west edge in line with the column's (2 x 416.64 - 784.48 um), so that the
+# table channel's west mouth has no step where upright wires crowd
+set table_shift 48.8
 
 # pins
 set pin_layer_side Metal3

@@ -4,8 +4,11 @@ set routing_layer_bottom Metal2
 set routing_layer_top TopMetal1
 set forbidden_layers {TopMetal2}
 
-# global route adjustments by layer, lighter above Metal3
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global route adjustments by layer: the platform's 0.05 on Metal2 to Metal5 and none
+# on TopMetal1, the only upright layer over the macro column. Heavier cuts on the lower
+# layers (Metal2 0.65, Metal3 0.5) left overflow at the channel mouths and the SRAM
+# pin clusters that the detailed router did not need.
+set layer_adjustment {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 
 # antennas: diodes and repeaters keep this share below the rule's ratios
 set antenna_diode sg13g2_antennanp
