@@ -108,8 +108,8 @@ of the flow is marked planned until that stage has run.
        type.
      - A 140 um pitch (99 um to the square centre, 21 um left for the
        cluster) and clusters along every macro channel.
-     - Planned: spare coverage script on the routed design, seen to fail on a
-       sparser grid.
+     - Spare coverage script on the routed design (farthest cell 103.3 um,
+       run 17), seen to fail with spares removed (``runs/own-checks.rst``).
    * - DR-10
      - minor
      - A clock gate enabled by this slot's activity alone cut words 24 to 31
@@ -143,8 +143,8 @@ of the flow is marked planned until that stage has run.
      - Running adder and tag array moved to the north-west and south-west
        corners. Utilization is taken over the core less macros and halos, and
        each zone is sized and reported at the outline's density.
-     - Planned: zone report of the floorplan script at the first placement,
-       congestion map at global route.
+     - Zone report at the first placement (run 08, see DR-20), and global
+       route without overflow (run 16).
    * - DR-14
      - not a fault
      - The locked cell limit of 62,000 was read as above the sign-off size bar
@@ -160,7 +160,9 @@ of the flow is marked planned until that stage has run.
        sign-off figure (64% against 47% for the same layout).
      - The project's figure is defined, and each reported figure says which
        one it is.
-     - Planned: utilization script, seen to fail on a wrong outline.
+     - Placement check of utilization, seen to fail on a wrong range
+       (``runs/own-checks.rst``), and run 17 giving both figures (47.4% by
+       the project's definition, 65.8% by sign-off's).
    * - DR-16
      - serious
      - ``queue_ready`` had no defined update or sampling cycle, so a full
@@ -180,7 +182,8 @@ of the flow is marked planned until that stage has run.
        in the integration notes. The tree is built to it, and the earliest and
        latest arrival at the port registers are checked at both corners and in
        both steppings.
-     - Planned: insertion-delay script after the clock tree.
+     - Clock tree script on sign-off's parasitics (2.616 ns mean at the port
+       registers, 0.280 ns skew, run 17). Planned: stepping B.
    * - DR-18
      - minor
      - Stepping B change 1 made the copies-sent counter wrong. It counted the
@@ -216,7 +219,8 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
        uncertainty), set as a minimum output delay of -0.55 ns on the copy
        streams and ``queue_ready``, and the integration notes require the same
        of the neighbours.
-     - Planned: sign-off hold at both corners with the constraint in place.
+     - Sign-off hold with the constraint in place (worst output hold 0.160 ns
+       beyond it at the fast corner, run 17).
    * - DR-20
      - serious
      - The placement plan put the tag array in the south-west corner, but it
@@ -236,8 +240,8 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
        integration notes with the strap pitch. The locked bar of sign-off
        stays at 2%, because a project file cannot set a bar that the locked
        file sets, so the README holds sign-off's figure to 1.5%.
-     - Sign-off's IR check: 0.134% on the worse rail at a 600 um TopMetal2
-       pitch (run 12).
+     - Sign-off's IR check: 0.218% on the worse rail at a 600 um TopMetal2
+       pitch (run 17).
    * - DR-22
      - minor
      - The outline was sized with spare cells at 2% of the standard-cell area
@@ -245,7 +249,7 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
        about 47.9% instead of 47%.
      - The floorplan plans the spare share as measured (3.2%), and the
        specification records that the reach, not the share, binds.
-     - Planned: floorplan report at the next synthesis.
+     - Floorplan report: 47.4% with the spares planned at 3.3% (run 17).
    * - DR-23
      - minor
      - A 140 um grid with channel clusters alone leaves cells beside the outer

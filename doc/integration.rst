@@ -10,7 +10,7 @@ in the interface specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 1615.68 x 2261.70 um. Ingress ports and
+The block is a rectangle of 1622.40 x 2273.04 um. Ingress ports and
 ``queue_ready`` are on the west edge, copy outputs on the east edge, and
 clocks, reset, ``slot_sync``, test and scan pins on the north edge. Port 0
 and output 0 sit at the north end of their edges. Signals use Metal1 to
@@ -61,8 +61,8 @@ pitch of at most 600 um, with each VSS strap midway between two VDD straps,
 crossing every TopMetal1 strap of its net. The block's static IR drop from
 those crossings is held to 1.5% per rail, and the chip must keep its own drop
 up to the crossings at or below 0.5% of the supply, so that the cells see at
-most 2%. At the 600 um pitch the block drops 0.13% on the worse rail at
-94 mW (run 12).
+most 2%. At the 600 um pitch the block drops 0.22% on the worse rail (VSS)
+at 94.9 mW (run 17).
 
 Test
 ----

@@ -440,7 +440,11 @@ at the slow corner, taken as the mean over the port registers. The limit is
 blocks build to the same target, so cells cross between blocks
 system-synchronously, and the target is stated in the integration notes. The
 earliest and latest clock arrival at the port registers are checked at both
-corners and in both steppings.
+corners and in both steppings. The tree builder works to a skew of 0.15 ns,
+because routing and extraction add 0.1 to 0.17 ns to its own figure, and hold
+is repaired after detailed routing on the extracted wires, with a margin of
+0.1 ns at the fast corner, since estimates from global routes read it up to
+0.07 ns short.
 
 Clock gates (``cn_clock_gate`` on sg13g2_slgcp_1, test enable on ``scan_en``)
 switch the bank writers, the tag array banks, the serializers and idle lanes.
@@ -548,11 +552,12 @@ W are
 which solves (W - 2m)(1.4W - 2m) = A_core. The macros themselves take
 8 x 784.48 x 118.78 + 4 x 416.64 x 191.34 um², that is 1,064,324 um².
 A_std is taken from the first synthesis with scan replacement and spare cells
-added, and h and m are the settings of the floorplan script. At a window of 8,
-A_std is 1,147,784 um² (941,472 um² of cells, 183,806 um² for the scan twins and
-22,506 um² of spares planned), which gives a core of 1595.52 x 2241.54 um and a
-die of 1615.68 x 2261.70 um (3,654,183 um²), at 47.3% utilization by this
-definition.
+added, and h and m are the settings of the floorplan script (5 um and
+10.08 um). At a window of 8, A_std is 1,162,412 um² (941,472 um² of cells,
+183,806 um² for the scan twins and 37,134 um² of spares at the 3.3% that
+their reach needs), which gives a core of 1602.24 x 2252.88 um and a die of
+1622.40 x 2273.04 um (3,687,780 um²), at 47.3% utilization by this
+definition. This outline was frozen with the RTL.
 
 The queue column and the tables set a lower bound. The column is 4 x 317.56 =
 1270.24 um tall and one table lies above and one below it (191.34 um each), so
@@ -573,7 +578,10 @@ the channels under their pins. The ingress registers, the concentrator and the
 bank writers lie west of the column in port order, and the serializers and the
 broadcast banyan lie east of it. Tables T0 and T1 (outputs 0 to 7) are placed
 north of the column with their pins facing south (R0), and T2 and T3 south of
-it with their pins facing north (MX), all toward the east. The translators and
+it with their pins facing north (MX), all toward the east. The tables face the
+column across an 80 um channel, like the queue channels, and their west edges
+line up with the column's, which leaves the global route without overflow
+(run 16). The translators and
 output registers lie along the east edge. The running adder and the tag array
 take the north-west and south-west corners beside the tables, so that the west
 strip holds only the ingress path, and ``cn_config`` sits beside translator 0
@@ -692,7 +700,7 @@ insertion and repair:
 * ``reserve_out15`` in the running adder's register block, written and read
   back, with no effect.
 * The run length and run copy total registers. All lanes, intervals and output
-  controls of the slot is decoded from the length, and the total is read
+  controls of the slot are decoded from the length, and the total is read
   through ``LAST_RUN``.
 * The whole table entry in each translator, the valid bit in a flip-flop with
   both outputs (sg13g2_sdfrbp_1).
@@ -704,9 +712,20 @@ insertion and repair:
 actually leave, so it stays right when change 1 cuts a lone cell's interval
 without changing the registered total.
 
-Both gate counts are made on stepping A's netlist before RTL freeze. The RTL
+Both gate counts are made on stepping A's netlist before RTL freeze. On the
+placed netlist at a window of 8, change 1 takes 15 gates and change 2 takes
+23 (``eco/README.rst``). The RTL
 changes stand as patches in ``eco/``, each written at the same register
 boundary as its netlist change so that the register-by-register proof holds.
 Stepping B is proved equal to the patched RTL, signed off to the same limits,
 and compared with stepping A layer by layer, with no difference allowed below
 Metal1.
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit ``303a780``, and no later commit
+changes a file in ``rtl/``. A change to the RTL now needs a reason from a
+report, a review or a failing test, named in its commit message. The outline
+that the 47% rule produced is frozen with it: a die of 1622.40 x 2273.04 um
+(3,687,780 um²), with the core 10.08 um inside it on every side.
