@@ -20,3 +20,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 16-layer-adjustment,ADMIT_WINDOW 8,GDS and sign-off slack,1.028,0.000,0.116,1,0 (router),1309041,0.534,,platform adjustment 0.05 below TopMetal1; electrical and slack pass; insertion 2.652 ns and skew 0.211 ns at slow
 16b-tables-in-line,ADMIT_WINDOW 8,GDS and sign-off slack,0.620,0.000,0.116,0,0 (router),1310650,0.534,68065,tables 48.8 um east so their west edge meets the column's; electrical and slack pass; setup path through a NAND2_1 on 214 fF
 17-signoff,ADMIT_WINDOW 8,sign-off,0.620,0.000,0.116,0,0,1310650,0.534,68065,SIGNOFF PASS (28 passed) from a clean copy; own checks pass; skew 0.280 ns and insertion 2.616 ns at slow; IR 0.218% (VSS); 94.91 mW
+18-release-signoff,ADMIT_WINDOW 8,sign-off,0.620,0.000,0.116,0,0,1310650,0.534,68065,SIGNOFF PASS (29 passed incl. record) from a clean clone of 970c2d5 with an empty home; DEF identical to run 17; own checks pass; 29 min
