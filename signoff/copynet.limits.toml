@@ -71,3 +71,8 @@ min = 16.0
 [[goal]]
 figure = "bench_copies_per_slot"
 min = 16.0
+
+# outline, fixed at RTL freeze (1622.40 x 2273.04 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3687800.0
