@@ -260,3 +260,6 @@ xsim-netlist:
 	mkdir -p $(CHECKS)/xsim
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(XSIM_NETLIST) $(XSIM_RUN) > $(CHECKS)/xsim/netlist.f
 	$(call simulate_check,$(CHECKS)/xsim/netlist.f,xprop_tb,$(CHECKS)/xsim/netlist.log,XPROP PASS)
+
+# stepping B and hand-off targets
+include $(sort $(wildcard make/*.mk))
