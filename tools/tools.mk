@@ -61,3 +61,14 @@ define simulate_check
 		if [ $$status -eq 0 ] && grep -q -x '$(4)' $(3); then echo "$(2) $(basename $(notdir $(1))) PASS"; \
 		else echo "$(2) $(basename $(notdir $(1))) FAIL, see $(3)"; exit 1; fi
 endef
+
+# a pairing that must not prove equal: passes only on the checker's verdict of unequal
+# (exit 1), so that a crash or no answer (exit 2 and up) still fails; $(1) job folder
+define refute_equivalence
+	python3 tools/eqcheck_job.py $(1)
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
+		grep -m1 'Verdict' check.log | sed 's/.*Verdict/Verdict/'; \
+		if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' check.log; then \
+			echo "found unequal, as expected"; \
+		else echo "FAIL the pairing was not found unequal (exit $$status), see $(1)/check.log"; exit 1; fi
+endef
