@@ -13,3 +13,9 @@ proc repair_routed {rules} {
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $routing_layer_bottom -top_routing_layer $routing_layer_top]
 }
+
+# Opens, dead ends, rings and joints of the routed wires, found by metal alone; returns
+# the fault count.
+proc wiring_faults {} {
+    check_wiring
+}
