@@ -12,8 +12,10 @@ import klayout.db as db
 from unit_picture import (CLOCK_TREE, REPAIR, UNITS, Canvas, Failure, classify, draw_macros, outline, read_def,
                           read_lefs)
 
-SPARE = re.compile(r"spare_(\d+)_(inv|buf|nand2|nor2|and2|or2|nand2b|a21oi|o21ai|xor2|mux2|a21o(?:_\d+)?|flop)$")
+# extra gates of a cluster carry a number after their kind (a21o_1), and the flop has none
+SPARE = re.compile(r"spare_(\d+)_((?:inv|buf|nand2|nor2|and2|or2|nand2b|a21oi|o21ai|xor2|mux2|a21o)(?:_\d+)?|flop)$")
 TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
 
 # Only the flop's data input is tied low in stepping A. Its clock, scan and reset pins
 # are on the clock tree, the scan chains and the cluster's tie-high.
@@ -34,8 +36,9 @@ def connections(design):
 def read_spares(design, masters):
     spares = {}
     for name, (master, x, y, orient) in design["components"].items():
+        # repair names the tie cells that it adds after the pin they tie (spare_7_flop_15009)
         match = SPARE.match(name)
-        if match:
+        if match and master not in (TIE_LOW, TIE_HIGH):
             spares[name] = {"cluster": int(match.group(1)), "kind": match.group(2), "master": master,
                             "x": x, "y": y, "orient": orient}
     if not spares:
