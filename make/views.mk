@@ -1,0 +1,81 @@
+# hand-off views of each stepping, and the check of its timing models and modes
+
+VIEWS_BUILD ?= build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/views/common.tcl $(SETTINGS)
+
+.PHONY: views views-a views-b views-b-change2
+views: views-a views-b views-b-change2
+views-a: $(VIEWS_BUILD)/a/check.txt
+views-b: $(VIEWS_BUILD)/b/check.txt
+views-b-change2: $(VIEWS_BUILD)/b_change2/check.txt
+
+# The databases are named by their absolute paths, which no rule makes, so that a view
+# target never starts a layout or ECO run and stops when its database is missing.
+define stepping_views
+$(1)_views := $(VIEWS_BUILD)/$(1)
+$(1)_database := $(abspath $(2))
+$(1)_files := $$(addprefix $$($(1)_views)/copynet,.gds .lef .v _pg.v \
+	$$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) \
+	$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),_$$(mode)_$$(corner).sdc)))
+
+$$($(1)_views)/copynet.gds: $$($(1)_database:.odb=.gds)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_views)/copynet.lef $$($(1)_views)/copynet.v $$($(1)_views)/copynet_pg.v &: \
+		$$($(1)_database) flow/views/abstract.tcl $(VIEW_SCRIPTS)
+	mkdir -p $$(@D)/work
+	VIEW_DB=$$< VIEW_DIR=$$(@D) $$(call layout,flow/views/abstract.tcl,$$(@D)/work/abstract.log)
+
+# each corner's parasitics and timing model, in a run of its own
+$$($(1)_views)/copynet_%.lib $$($(1)_views)/copynet_%.spef: $$($(1)_database) flow/views/corner.tcl \
+		$(VIEW_SCRIPTS) $(FLOW_SDC)
+	mkdir -p $$(@D)/work
+	VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$< VIEW_DIR=$$(@D) VIEW_WORK=$$(@D)/work \
+		VIEW_SDC=$(FLOW_SDC) $$(call layout,flow/views/corner.tcl,$$(@D)/work/corner_$$*.log)
+	grep '^worst slack' $$(@D)/work/corner_$$*.log
+
+# every port's slack in the routed block and through its model, at each corner
+$$($(1)_views)/work/block_%.txt: $$($(1)_views)/copynet_%.lib flow/views/check.tcl $(VIEW_SCRIPTS)
+	VIEW_CHECK=block VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) \
+		VIEW_DIR=$$(@D)/.. VIEW_WORK=$$(@D) VIEW_REPORT=$$@ \
+		$$(call layout,flow/views/check.tcl,$$(@D)/block_$$*.log)
+
+$$($(1)_views)/work/model_%.txt: $$($(1)_views)/copynet_%.lib $$($(1)_views)/copynet.lef flow/views/check.tcl \
+		$(VIEW_SCRIPTS)
+	VIEW_CHECK=model VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_LIBERTY=$$< \
+		VIEW_DIR=$$(@D)/.. VIEW_WORK=$$(@D) VIEW_REPORT=$$@ \
+		$$(call layout,flow/views/check.tcl,$$(@D)/model_$$*.log)
+
+$$($(1)_views)/check.txt: scripts/check_views.py $$($(1)_files) \
+		$$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/work/block_$$(corner).txt $$($(1)_views)/work/model_$$(corner).txt) \
+		$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/work/mode_$$(mode)_$$(corner)_written.txt))
+	python3 scripts/check_views.py \
+		$$(foreach corner,$(VIEW_CORNERS),--corner $$(corner) $$(@D)/work/block_$$(corner).txt $$(@D)/work/model_$$(corner).txt) \
+		$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),--mode $$(mode) \
+			$$(@D)/work/mode_$$(mode)_$$(corner)_source.txt $$(@D)/work/mode_$$(mode)_$$(corner)_written.txt)) \
+		> $$@.part; status=$$$$?; grep -E '^(\S+: [0-9]+ port checks|VIEWS|FAIL)' $$@.part; \
+		if [ $$$$status -eq 0 ]; then mv $$@.part $$@; else exit 1; fi
+endef
+
+# Each mode is written at each corner from a session of that corner alone, as sign-off
+# reads it, with the tree's reference register named; the slacks that the project's
+# own constraints give are kept to compare the written ones with.
+define mode_views
+$$($(1)_views)/copynet_$(2)_%.sdc: constraints/$(2).sdc $$($(1)_views)/copynet_%.spef flow/views/modes.tcl \
+		$(VIEW_SCRIPTS)
+	VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) VIEW_DIR=$$(@D) \
+		VIEW_MODE_SDC=$$< VIEW_MODE_OUT=$$@ VIEW_REPORT=$$(@D)/work/mode_$(2)_$$*_source.txt \
+		$$(call layout,flow/views/modes.tcl,$$(@D)/work/mode_$(2)_$$*_source.log)
+
+$$($(1)_views)/work/mode_$(2)_%_written.txt: $$($(1)_views)/copynet_$(2)_%.sdc flow/views/modes.tcl $(VIEW_SCRIPTS)
+	VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) VIEW_DIR=$$(@D)/.. \
+		VIEW_MODE_SDC=$$< VIEW_REPORT=$$@ $$(call layout,flow/views/modes.tcl,$$(@D)/mode_$(2)_$$*_written.log)
+endef
+
+$(eval $(call stepping_views,a,$(FLOW)/final.odb))
+$(eval $(call stepping_views,b,$(ECO_BUILD)/both/flow/final.odb))
+$(eval $(call stepping_views,b_change2,$(ECO_BUILD)/change2/flow/final.odb))
+$(foreach stepping,a b b_change2,$(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(stepping),$(mode)))))
