@@ -5,7 +5,7 @@ ECO_BASE ?= $(FINAL)
 ECO_STAGES ?= $(dir $(ECO_BASE))1_synth/stages
 ECO_SCRIPTS := flow/eco/common.tcl $(SETTINGS)
 eco_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_BUILD)/$(1)/source/design.json'))['files']))")
-ECO_SUMMARY := '^(gates|spare|count bit|nets rerouted|antenna violations|router violations|wiring faults|(setup|hold) (slow|fast)|clock tree|gate) '
+ECO_SUMMARY := '^(gates|spare|count bit|nets routed|antenna violations|router violations|wiring faults|(setup|hold) (slow|fast)|clock tree|gate) '
 
 .PHONY: eco eco-change1 eco-change2 eco-both eco-synth \
 	eco-equiv eco-equiv-change1 eco-equiv-change2 eco-equiv-both eco-equiv-wrong

@@ -471,11 +471,15 @@ proc report_gates {change} {
 proc route_eco {} {
     global touched_nets routing_layer_bottom routing_layer_top
     set nets [lsort -unique $touched_nets]
+    set rerouted 0
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
-    puts "nets rerouted [llength $nets]"
+    puts "nets routed [llength $nets], $rerouted of them again"
     global_route -end_incremental
     detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_drc.rpt \
         -bottom_routing_layer $routing_layer_bottom -top_routing_layer $routing_layer_top
