@@ -70,3 +70,173 @@ Test
 Mode ``shift`` has ``test_mode`` and ``scan_en`` high and ``scan_clk`` at
 25 MHz, never while ``clk`` runs. The 16 chains run from ``scan_in[i]`` to
 ``scan_out[i]``. In mode ``func`` both test pins are low.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of every stepping, each into a folder of its
+own under ``build/views/``: ``a`` from the flow's final database, ``b`` from
+stepping B with both changes and ``b_change2`` from stepping B with change 2
+alone. ``make views-a``, ``views-b`` and ``views-b-change2`` build one stepping
+each. A view target stops when its routed database is missing, and it never
+starts a layout or ECO run. None of the views is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``copynet.gds``
+     - the stepping's merged GDS, copied
+   * - abstract
+     - ``copynet.lef``
+     - written by the layout tool from the routed database, with every layer
+       that the block uses (Metal1 to TopMetal1) blocked over the outline, the
+       pins with their antenna areas, and the TopMetal1 supply straps as the
+       ``VDD`` and ``VSS`` pins
+   * - netlist
+     - ``copynet.v``
+     - the routed netlist without fill cells (68,065 cells in stepping A)
+   * - netlist with supplies
+     - ``copynet_pg.v``
+     - the same with the ``VDD`` and ``VSS`` connections of every cell
+   * - timing model
+     - ``copynet_CORNER.lib``
+     - one layout tool run for each corner, with that corner alone loaded
+   * - parasitics
+     - ``copynet_CORNER.spef``
+     - extracted in the same run as the corner's model
+   * - constraints
+     - ``copynet_MODE_CORNER.sdc``
+     - the mode's constraints as read at that corner, written out
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+named by the standard cells' Liberty. The SRAM macros are timed with their own
+views of the same corner, whose fast view is characterised at -55 C.
+
+The abstract's outline runs from the origin to the die's upper corner and
+measures 1622.40 x 2274.30 um, because the die starts 1.26 um above the
+origin. The strip below the die holds no pin and no shape, and the GDS has the
+same origin.
+
+Parasitics
+~~~~~~~~~~
+
+The flow's extraction rules hold one nominal model. The PDK also ships
+minimum, nominal and maximum rules of another extraction model, whose nominal
+set gives 2.7 times the capacitance of the flow's rules on this layout, so only
+their spread was taken from them. Against their own nominal set, the maximum
+rules add 10 to 11% to coupling, 13 to 17% to fringe capacitance and 17% to
+resistance (23% on Metal1) on the layers that the block uses, and the minimum
+rules take off about as much.
+
+The views time the corners as sign-off does. Each SPEF is the nominal
+extraction with the interconnect capacitance scaled by 1.12 at the slow corner,
+1.0 at the typical corner and 0.88 at the fast corner, given as the file's
+``*C_UNIT``. Resistance stays nominal. Vias take the technology LEF's
+resistance, because the routed database keeps a tenth of it from the wire
+estimate of the flow. With the PDK's spread applied to resistance as well, the
+worst setup slack of mode ``func`` at the slow corner would fall from 0.537 ns
+to 0.440 ns (run 22).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the flow's merged constraints
+(``constraints/flow.sdc``) without their ``set_driving_cell`` lines, with the
+clocks propagated through the built tree, so that no port driver is counted
+into the model's arcs. With both clocks defined and ``test_mode`` and
+``scan_en`` free, one model holds the arcs of both modes:
+
+* setup and hold of every input against ``clk`` and ``scan_clk``, with the
+  recovery of ``rst_n`` and ``test_mode`` in their setup arcs,
+* the clock-to-output delay of every output from both clocks, late and early
+  (the early arcs are the timing groups with ``sdf_cond : "1'b1"``),
+* the clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``,
+  and the block's own minimum period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock tree path, min and max (ns)
+     - Minimum period (ns)
+   * - slow
+     - 2.589, 2.918
+     - 7.973
+   * - typical
+     - 1.640, 1.852
+     - 4.705
+   * - fast
+     - 1.107, 1.243
+     - 3.075
+
+The figures are those of run 22 on stepping A, at zero clock slew. The setup
+and hold arcs contain the block's 5% on-chip variation. The delay arcs do not,
+so the chip must apply its own 5% cell derate to the model, as the modes below
+do. The block's bound on ``rst_n`` is a maximum delay of one period from the
+pin that ignores the clock latency. A model states every check against its
+clock pin and can't carry that bound, so the model gives the recovery of
+``rst_n`` against ``clk`` instead, and the chip must bound its own reset net.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+Each mode of sign-off (``func`` and ``shift``) is written once for each corner,
+by reading ``constraints/MODE.sdc`` in a run that loads that corner alone with
+its parasitics, after the tree. The port budgets then count from a named
+register clock pin (``-reference_pin``), the one nearest the mean clock arrival
+at that corner, as sign-off reads them. That register differs between the
+corners, hence one file for each. The written files need no helper script.
+Their driving cells name the library of their corner.
+
+Check of the models
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with a check of each model against the routed block at its
+corner, which writes ``check.txt`` in the stepping's folder. The block is timed
+flat with the corner's SPEF. The model is timed as the only cell of a shell
+that has the block's ports, read with the abstract. Both take the model's
+constraints with every port at zero delay from one clock at a time, so that a
+port's slack differs from the model's arc only by the period and uncertainty.
+The bound on ``rst_n`` is left out on both sides, where ``rst_n`` is timed as a
+recovery. Every input is compared for setup and hold and every output for its
+late and early clock-to-output, against both clocks.
+
+The check passes when every port check is found on both sides and each model
+slack lies between 50 ps below and 5 ps above the block's. Each written mode
+must also give the same worst and total negative slack as its source at its
+corner. Run 22 on stepping A compared 2,450 port checks at each corner, and a
+negative difference means that the model is pessimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup (ps)
+     - Input hold (ps)
+     - Clock-to-output, late (ps)
+     - Clock-to-output, early (ps)
+   * - slow
+     - -0.1 to +0.1
+     - 0.0 to -34.6
+     - -39.6 to -42.8
+     - -0.3 to -2.8
+   * - typical
+     - -0.1 to +0.1
+     - 0.0 to -26.3
+     - -27.5 to -29.9
+     - +0.1 to -1.8
+   * - fast
+     - -0.1 to +0.1
+     - 0.0 to -16.8
+     - -17.6 to -18.8
+     - 0.0 to -1.1
+
+The models count the late clock latency about 1.5% above the block's. Input
+hold and the late clock-to-output rest on it and are pessimistic by up to
+43 ps, while the early latency agrees to 0.1 ps. The fast model compared with
+the slow block fails the check by up to 5.77 ns.
