@@ -187,7 +187,7 @@ check-model:
 function-checks:
 	signoff run signoff/copynet.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-function
 
-ci: check-model function-checks layout-ci equiv early
+ci: check-model function-checks function-checks-b layout-ci equiv early
 
 clean-flow:
 	rm -rf $(FLOW)
