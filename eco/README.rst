@@ -24,10 +24,11 @@ patches are independent and also apply together.
 The gate counts below are made on the stepping A netlist that the flow writes
 after detailed placement, with ``ADMIT_WINDOW`` at 8 (61,537 instances, spare
 cells, scan flip-flops, scan chains and placement repair buffers included).
-That is the netlist the ECO scripts will meet, short of the clock tree and
-routing repair. Instance and net names in it change from run to run, so the
-names given below hold for this netlist only, and the ECO scripts find each tap
-by register name and function.
+Instance and net names in it change from run to run, so the names given below
+hold for this netlist only. The ECO scripts in ``flow/eco/`` find each tap by
+register name and function and make the changes on the routed database, where
+change 1 takes four gates more than its hand list, for timing (see ECO
+scripts).
 
 Change 1: output 15 reserved
 ----------------------------
@@ -134,12 +135,19 @@ their polarity:
      - Q_N
 
 The loads of this kind that sit directly on Q stay there, so the scan chain is
-unchanged. Change 1 makes 30 pin connections in all, the five Q_N pins
-included.
+unchanged.
 
-.. list-table:: Change 1, hand gate list (15 gates)
+The hand list of 15 gates formed the borrows in a chain behind the cut, seven
+gate levels from ``reserve_out15`` to bit 4. On the routed database that path
+missed setup by 0.528 ns (run 21). The list that the ECO script builds forms
+the terms for the bits below each borrow from the count alone, so the late cut
+passes one gate ahead of each bit, and a second O21AI halves the load of the
+cut. A borrow into bit 4 finds the count at 16, so bit 4 is the count bit ANDed
+with no borrow and needs no XOR.
+
+.. list-table:: Change 1, gate list of the ECO script (19 gates)
    :header-rows: 1
-   :widths: 16 12 72
+   :widths: 20 12 68
 
    * - Gate
      - Type
@@ -148,42 +156,52 @@ included.
      - AND2
      - ``reserve_out15`` and ``run_total[4]``
    * - ``high``, ``low``
-     - OR2
-     - count bits 4 or 3, count bits 2 or 1
-   * - ``ncut``
+     - NAND2
+     - count bits 4 or 3, count bits 2 or 1, from Q_N
+   * - ``ncut``, ``ncut_upper``
      - O21AI
-     - not cut, that is not (``full`` and count of 2 or more)
+     - not cut, that is not (``full`` and count of 2 or more). ``ncut_upper``
+       serves bits 3 and 4 and ``end``.
    * - ``bit0``
      - XOR2
      - ``run_cells[0]``, from Q_N of bit 0 and ``ncut``
    * - ``borrow1``
      - NOR2
-     - borrow into bit 1
+     - borrow into bit 1, the cut with bit 0 clear
    * - ``bit1``
      - XOR2
      - ``run_cells[1]``
+   * - ``clear2``
+     - NOR2
+     - bits 0 and 1 clear
    * - ``borrow2_n``
      - NAND2B
      - no borrow into bit 2
    * - ``bit2``
      - XOR2
      - ``run_cells[2]``, from Q_N of bit 2
-   * - ``borrow3``
-     - NOR2
-     - borrow into bit 3
+   * - ``below3``
+     - NAND2B
+     - one of bits 0 to 2 set
+   * - ``borrow3_n``
+     - OR2
+     - no borrow into bit 3
    * - ``bit3``
      - XOR2
-     - ``run_cells[3]``
+     - ``run_cells[3]``, from Q_N of bit 3
+   * - ``clear4``
+     - NOR2
+     - bits 0 to 3 clear
    * - ``borrow4_n``
      - NAND2B
      - no borrow into bit 4
    * - ``bit4``
-     - XOR2
-     - ``run_cells[4]``, from Q_N of bit 4
+     - AND2
+     - ``run_cells[4]``, bit 4 and no borrow
    * - ``end``
      - A21OI
      - not ``prefix[0][0]`` and not lone, into the ``run_end[0]`` update. A
-       lone full run is ``full`` and ``ncut``.
+       lone full run is ``full`` and ``ncut_upper``.
    * - ``active``
      - OR2
      - inverted owner bit or ``full``, into the ``out_active[15]`` update
@@ -245,9 +263,11 @@ netlist. They are on the scan swap's list of both-output registers, but the
 pattern there (``*u_table.entry?31?*``) does not match the names in the
 database, whose brackets are escaped (``entry\[31\]``), so they stay
 sg13g2_sdfrbpq_1. Synthesis placed one inverter on each of them for the
-translators' valid logic, and the count of 23 uses those inverters.
+translators' valid logic, and the count of 23 uses those inverters. In the
+routed database of run 21 they are both-output twins, and the ECO script takes
+their Q_N, with the same count.
 
-.. list-table:: Change 2, hand gate list (23 gates)
+.. list-table:: Change 2, gate list (23 gates), as the ECO script builds it
    :header-rows: 1
    :widths: 18 12 70
 
@@ -308,13 +328,18 @@ equivalence checker.
      - 26
      - 30
 
+The ECO scripts on the routed database of run 21 count 19 gates for change 1
+(four more than the hand list, spent on timing) and 23 for change 2. Each
+script fails if its count exceeds 30.
+
 The synthesized delta of change 1 sees the count in one polarity only. Both
 tools spend an inverter on count bit 4 that Q_N gives for free (18 with it),
 and neither finds the shared ``full`` and ``ncut`` terms of the hand list, so
 their figure is an upper bound. The first counts, on the synthesized netlist
 at window 16 without scan swap or repair, were 21 and 23.
 
-Both changes fit within 30 gates on the placed stepping A netlist.
+Both changes fit within 30 gates on the placed and on the routed stepping A
+database.
 
 What still depends on synthesis
 -------------------------------
@@ -322,18 +347,23 @@ What still depends on synthesis
 The count split of change 1 no longer depends on how the count bits are
 buffered, because every load that stays with the register can take Q or Q_N.
 Without Q_N it would need an inverter kept on each register for the
-complemented hold and ``previous_count`` loads. This netlist has two or more
-inverters on every count bit (repair added some), so it could still be done at
-15 gates by reassigning them, but that was counted by hand only and a later
-repair need not keep them. Change 1 still relies on two taps that synthesis
-chose: ``run_end[0]`` takes inverted ``prefix[0][0]`` on a pin of its own, and
-the inverted owner bit 15 has one load. If either were shared with other logic
-or came in the other polarity, change 1 could need one gate more.
+complemented hold and ``previous_count`` loads. Where a register has no Q_N,
+the scripts spend a spare inverter on it, one gate more for each.
 
-Change 2 depends on the four capture bit 31 inverters. If a later synthesis
-drops them, it rises to 26 gates, still within the limit. Matching the
-both-output pattern to the escaped names (``*u_table.entry??31??*``, for
-example) would give those flip-flops Q_N and remove the dependence.
+The two taps of change 1 that synthesis chose are found by function. For
+``run_end[0]`` the script follows ``prefix[0][0]`` through buffers and
+inverters to the pins whose cone reaches the D pin of ``run_end[0]`` alone,
+and takes an A21OI for a pin on the inverted prefix or an A21O for one on the
+prefix itself. For ``out_active[15]`` it walks back from the D pin to the
+input whose cone holds ``prefix`` registers and neither ``output_event`` nor
+``out_active[15]``, and reads the polarity from the timing arcs on the way. An
+inverted owner term takes the OR2 of the list, a true one an AND2 with a NAND2
+for not ``full``, one gate more. A pin that also reaches other registers stops
+the script.
+
+Change 2 takes Q_N of the capture flip-flops of table bit 31 where they have
+it, as in the routed database of run 21. Without it the script spends four
+spare inverters, 27 gates in all.
 
 Spare cells needed
 ------------------
@@ -346,9 +376,9 @@ Spare cells needed
      - Types
      - Where
    * - 1
-     - XOR2 5, OR2 3, NOR2 2, NAND2B 2, AND2 1, O21AI 1, A21OI 1
-     - running adder zone (north-west corner). With one cell of each type per
-       cluster, the five XOR2 and three OR2 come from five clusters.
+     - XOR2 4, NAND2B 3, NOR2 3, AND2 2, NAND2 2, O21AI 2, OR2 2, A21OI 1
+     - near the running adder's count registers. With one cell of each type
+       per cluster, they come from five clusters (run 21).
    * - 2
      - A21O 16
      - one within reach of each translator's output register (east edge).
@@ -363,7 +393,8 @@ Hooks
 
 The count flip-flops and the translators' valid bits have both outputs in the
 placed netlist, as change 1 and change 2 need. The capture flip-flops of table
-bit 31 do not, for the reason given under change 2. The specification places
+bit 31 do not, for the reason given under change 2, but they do in the routed
+database of run 21. The specification places
 the flag in a spare flip-flop. The kept ``status_flag`` register serves better
 and should be named there instead.
 
@@ -397,25 +428,391 @@ Tests for stepping B
    * - Ingress discard set, entry valid
      - discard copied as in stepping A
 
-Work left for the ECO scripts
------------------------------
+ECO scripts
+-----------
 
-The scripts run on the routed stepping A database. They find each tap by
-register name and function, move each count bit's tree to ``run_cells`` and
-its register-side loads back to Q or Q_N as described above (repair after
-placement may have added buffers), and take the nearest free spares of the
-listed types. They connect the valid flip-flops' Q_N pins and replace the
-``status_flag`` hold loop, then route the changed nets on the metal layers
-only. Afterwards the database must be proved equal to the patched RTL, signed
-off to the same limits with stepping A frozen, and compared with stepping A
-layer by layer.
+Each change is a layout stage that reads a routed database and writes the
+changed one: ``flow/eco/change1.tcl`` and ``flow/eco/change2.tcl``, with their
+common steps in ``flow/eco/common.tcl``. Change 2 runs on the stepping A
+database, change 1 on stepping A alone and on the result of change 2.
 
-Change 1 puts up to six gate levels (bit 4) between the count registers and
-the decodes registered one cycle later, across the distance from the running
-adder to the queue column. Each XOR2 spare also takes over the whole tree that
-its flip-flop drove, which for bit 1 holds an inv_4, an and2_2, a NAND2 and a
-buffer, so the sizing that repair chose is lost. Its timing must be checked
-there.
+A script finds every register by its name from synthesis and every tap by
+function, so that it runs unchanged on a rebuilt stepping A. It creates the
+new nets, connects Q_N where a change reads a register inverted, moves the
+tapped pins and then takes a spare for each gate. A spare is free while every
+input is on the net of its cluster's tie cell and its output drives nothing.
+Each gate takes the free spare of its type with the least Manhattan wire to
+its fixed pins and to the other new gates, the gates with most fixed pins
+first, and moves and swaps between spares of a type then shorten the wire. A
+net already at the fanout limit of 8 lends a buffer of its tree to the new
+load.
+
+The nets that gained or lost a pin lose their wires, and the incremental
+global route and the detailed router route them on Metal2 to TopMetal1. No
+cell is added, removed, moved or resized, fill cells stay where they are, and
+the clock tree keeps its cells. The stage fails if a change takes more than 30
+gates, or if antenna violations, router violations or wiring faults (opens and
+dead ends) remain. It then writes the database, DEF and netlist, extracts the
+layout and reports setup and hold at both corners, the clock tree, and the
+worst slack through every new gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Make target
+     - Builds
+   * - ``eco-change2``
+     - ``build/eco/change2/flow/final.{odb,def,v,gds}``, change 2 on
+       ``ECO_BASE``
+   * - ``eco-change1``
+     - ``build/eco/change1/flow/final.*``, change 1 on ``ECO_BASE``
+   * - ``eco-both``
+     - ``build/eco/both/flow/final.*``, change 1 on the result of change 2
+   * - ``eco``
+     - all three
+   * - ``eco-synth``
+     - ``build/eco/<variant>/synth/copynet.v``, the patched RTL synthesized as
+       stepping A, for sign-off's comparison
+   * - ``eco-equiv-change1``, ``-change2``, ``-both``
+     - each netlist against its patched RTL, scan held off
+   * - ``eco-equiv-wrong``
+     - the netlist of change 1 against the RTL of change 2, which must be found
+       unequal
+   * - ``eco-equiv``
+     - all four proofs
+
+``ECO_BASE`` is the stepping A database (``build/flow/final.odb`` by default)
+and ``ECO_STAGES`` its synthesis stages, which the equivalence checker takes as
+hints. The GDS is merged from the DEF as stepping A's.
+
+Spares used
+~~~~~~~~~~~
+
+Run 21, on the stepping A database of run 16 with the tables in line. Change 1
+takes the same spares alone and behind change 2. The farthest pin is the
+Manhattan distance from the spare to the farthest pin that it connects.
+
+.. list-table:: Change 1
+   :header-rows: 1
+   :widths: 22 14 24 22 18
+
+   * - Spare
+     - Type
+     - Gate
+     - Place (um)
+     - Farthest pin (um)
+   * - ``spare_128_and2``
+     - AND2
+     - ``full``
+     - 1411.9, 1668.9
+     - 260.0
+   * - ``spare_128_nand2``
+     - NAND2
+     - ``high``
+     - 1406.9, 1665.1
+     - 155.9
+   * - ``spare_129_nand2``
+     - NAND2
+     - ``low``
+     - 1408.8, 1797.4
+     - 145.5
+   * - ``spare_129_o21ai``
+     - O21AI
+     - ``ncut``
+     - 1423.0, 1805.0
+     - 155.9
+   * - ``spare_128_o21ai``
+     - O21AI
+     - ``ncut_upper``
+     - 1422.0, 1665.1
+     - 145.5
+   * - ``spare_112_xor2``
+     - XOR2
+     - ``bit0``
+     - 1267.7, 1805.0
+     - 227.9
+   * - ``spare_129_nor2``
+     - NOR2
+     - ``borrow1``
+     - 1410.7, 1797.4
+     - 121.7
+   * - ``spare_129_xor2``
+     - XOR2
+     - ``bit1``
+     - 1399.7, 1805.0
+     - 166.0
+   * - ``spare_128_nor2``
+     - NOR2
+     - ``clear2``
+     - 1408.8, 1665.1
+     - 141.2
+   * - ``spare_129_nand2b``
+     - NAND2B
+     - ``borrow2_n``
+     - 1417.7, 1797.4
+     - 145.6
+   * - ``spare_128_xor2``
+     - XOR2
+     - ``bit2``
+     - 1396.8, 1672.7
+     - 145.6
+   * - ``spare_128_nand2b``
+     - NAND2B
+     - ``below3``
+     - 1417.2, 1665.1
+     - 144.2
+   * - ``spare_128_or2``
+     - OR2
+     - ``borrow3_n``
+     - 1414.8, 1665.1
+     - 155.6
+   * - ``spare_111_xor2``
+     - XOR2
+     - ``bit3``
+     - 1266.7, 1672.7
+     - 155.6
+   * - ``spare_111_nor2``
+     - NOR2
+     - ``clear4``
+     - 1276.8, 1668.9
+     - 144.2
+   * - ``spare_111_nand2b``
+     - NAND2B
+     - ``borrow4_n``
+     - 1283.8, 1668.9
+     - 142.0
+   * - ``spare_111_and2``
+     - AND2
+     - ``bit4``
+     - 1279.0, 1668.9
+     - 94.4
+   * - ``spare_128_a21oi``
+     - A21OI
+     - ``end``
+     - 1419.6, 1665.1
+     - 373.6
+   * - ``spare_127_or2``
+     - OR2
+     - ``active``
+     - 1415.3, 1536.6
+     - 180.4
+
+.. list-table:: Change 2
+   :header-rows: 1
+   :widths: 22 14 24 22 18
+
+   * - Spare
+     - Type
+     - Gate
+     - Place (um)
+     - Farthest pin (um)
+   * - ``spare_130_a21o_2``
+     - A21O
+     - ``discard0``
+     - 1417.7, 1937.2
+     - 233.3
+   * - ``spare_148_a21o_2``
+     - A21O
+     - ``discard1``
+     - 1555.4, 2073.3
+     - 290.8
+   * - ``spare_147_a21o_2``
+     - A21O
+     - ``discard2``
+     - 1552.6, 1937.2
+     - 136.4
+   * - ``spare_146_a21o_2``
+     - A21O
+     - ``discard3``
+     - 1555.0, 1805.0
+     - 89.9
+   * - ``spare_145_a21o_2``
+     - A21O
+     - ``discard4``
+     - 1552.1, 1676.4
+     - 159.2
+   * - ``spare_144_a21o_2``
+     - A21O
+     - ``discard5``
+     - 1552.6, 1540.3
+     - 80.4
+   * - ``spare_143_a21o_2``
+     - A21O
+     - ``discard6``
+     - 1551.1, 1408.0
+     - 201.2
+   * - ``spare_142_a21o_2``
+     - A21O
+     - ``discard7``
+     - 1551.6, 1275.8
+     - 351.1
+   * - ``spare_138_a21o``
+     - A21O
+     - ``discard8``
+     - 1543.0, 742.8
+     - 278.7
+   * - ``spare_137_a21o_2``
+     - A21O
+     - ``discard9``
+     - 1551.6, 610.5
+     - 207.4
+   * - ``spare_136_a21o_2``
+     - A21O
+     - ``discard10``
+     - 1554.0, 478.2
+     - 135.6
+   * - ``spare_135_a21o_2``
+     - A21O
+     - ``discard11``
+     - 1549.2, 349.6
+     - 270.9
+   * - ``spare_134_a21o``
+     - A21O
+     - ``discard12``
+     - 1543.4, 213.6
+     - 204.5
+   * - ``spare_134_a21o_1``
+     - A21O
+     - ``discard13``
+     - 1546.8, 213.6
+     - 119.4
+   * - ``spare_134_a21o_2``
+     - A21O
+     - ``discard14``
+     - 1550.2, 213.6
+     - 144.3
+   * - ``spare_116_a21o_2``
+     - A21O
+     - ``discard15``
+     - 1417.7, 81.3
+     - 172.1
+   * - ``spare_109_and2``
+     - AND2
+     - ``set3``
+     - 1279.4, 1404.3
+     - 990.1
+   * - ``spare_109_a21o``
+     - A21O
+     - ``set2``
+     - 1278.0, 1408.0
+     - 1410.6
+   * - ``spare_110_a21o``
+     - A21O
+     - ``set1``
+     - 1279.9, 1540.3
+     - 323.2
+   * - ``spare_185_a21o``
+     - A21O
+     - ``set0``
+     - 1188.7, 1612.2
+     - 574.0
+   * - ``spare_79_a21o``
+     - A21O
+     - ``window``
+     - 876.2, 1275.8
+     - 644.6
+   * - ``spare_185_and2``
+     - AND2
+     - ``invalid``
+     - 1188.2, 1608.4
+     - 644.6
+   * - ``spare_111_a21o``
+     - A21O
+     - ``flag``
+     - 1277.0, 1672.7
+     - 752.7
+
+The flag chain spans the die, because the four table captures and the slot
+counter lie far apart. Its pins are registers with a whole cycle to spare, and
+no net of it breaks a slew, load or fanout limit (run 21).
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the flow's own extraction with the rules of the platform, in run 21. The
+endpoints are the registers that the changes feed, each with its worst slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure (ns)
+     - Stepping A
+     - Change 1
+     - Change 2
+     - Both
+   * - setup, slow, worst
+     - 1.081
+     - 0.874
+     - 1.081
+     - 0.879
+   * - hold, fast, worst
+     - 0.130
+     - 0.130
+     - 0.130
+     - 0.130
+   * - ``cells_admitted``, setup
+     - 2.551
+     - 0.945
+     - 2.550
+     - 0.949
+   * - ``out_active[15]``, setup
+     - 3.262
+     - 0.874
+     - 3.265
+     - 0.879
+   * - ``run_end[0]``, setup
+     - 4.470
+     - 2.659
+     - 4.470
+     - 2.660
+   * - ``status_flag``, setup
+     - 7.481
+     - 7.481
+     - 4.382
+     - 4.381
+   * - ``out_data[14]``, setup, worst of 16
+     - 4.222
+     - 4.219
+     - 3.629
+     - 3.626
+   * - skew at the slow corner
+     - 0.253
+     - 0.253
+     - 0.253
+     - 0.253
+
+Change 1 becomes the worst path of the block. It runs from
+``reserve_out15`` through ``full``, ``ncut_upper``, ``borrow3_n`` and ``bit3``
+into the tree of count bit 3 and on through the owner decode to
+``out_active[15]``, and the adder of ``cells_admitted`` is 0.07 ns behind it.
+Sign-off read stepping A's worst path 0.46 ns worse than this extraction does
+(run 16), so the margin of change 1 at sign-off is smaller than the table
+shows. Stepping A can keep margin on these paths, since stepping B cannot
+resize or buffer.
+
+Equivalence
+~~~~~~~~~~~
+
+Each routed netlist was proved equal to its patched RTL, the placed netlist's
+way, with ``scan_en`` and ``test_mode`` held at 0 and ``scan_out`` taken off
+both sides (run 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pairing
+     - Result
+   * - change 1 netlist, change 1 RTL
+     - equivalent
+   * - change 2 netlist, change 2 RTL
+     - equivalent
+   * - both, RTL with both patches
+     - equivalent
+   * - change 1 netlist, change 2 RTL
+     - not equivalent, as it must be
 
 What was run
 ------------
@@ -445,7 +842,15 @@ What was run
      - equal for change 1 and for change 2
    * - Placed netlist with change 1, against the RTL of change 2
      - found unequal, as it must be
+   * - ECO scripts on the routed stepping A database of run 16 (run 21)
+     - 19 and 23 gates, no antenna or router violation, no wiring fault, setup
+       met at both corners by the flow's extraction
+   * - Routed netlists against their patched RTL (run 21)
+     - equal for change 1, change 2 and both, the wrong pairing unequal
+   * - Sign-off's equivalence of both and of change 2 alone with the
+       resynthesized patched RTL (run 21)
+     - pass
 
-No stepping B testbench exists yet, so the new behaviour itself was not
-simulated beyond the failures listed above. The timing of the changed
-netlists was not checked.
+No stepping B testbench was run on the changed netlists. The changed layouts
+were not timed, extracted or checked by sign-off, and their layers below Metal1
+were not compared with stepping A.
