@@ -4,6 +4,11 @@ ECO_BUILD ?= build/eco
 ECO_BASE ?= $(FINAL)
 ECO_STAGES ?= $(dir $(ECO_BASE))1_synth/stages
 ECO_SCRIPTS := flow/eco/common.tcl $(SETTINGS)
+
+# Stepping B is timed by the functional mode's constraints, as sign-off times it. The
+# layout's merged constraints hold the paths of change 1 a margin inside the clock for
+# stepping A, which the change itself need not keep.
+ECO_SDC ?= constraints/func.sdc
 eco_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_BUILD)/$(1)/source/design.json'))['files']))")
 ECO_SUMMARY := '^(gates|spare|count bit|nets routed|antenna violations|router violations|wiring faults|(setup|hold) (slow|fast)|clock tree|gate) '
 
@@ -16,19 +21,19 @@ eco-change2: $(ECO_BUILD)/change2/flow/final.gds
 eco-both: $(ECO_BUILD)/both/flow/final.gds
 
 # change 2 on stepping A, change 1 on stepping A and on the result of change 2
-$(ECO_BUILD)/change2/flow/final.odb: $(ECO_BASE) flow/eco/change2.tcl $(ECO_SCRIPTS)
+$(ECO_BUILD)/change2/flow/final.odb: $(ECO_BASE) flow/eco/change2.tcl $(ECO_SCRIPTS) $(ECO_SDC)
 	mkdir -p $(@D)
-	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/change2.tcl,$(@:.odb=.log))
+	STAGE_IN=$< STAGE_OUT=$@ FLOW_SDC=$(ECO_SDC) $(call layout,flow/eco/change2.tcl,$(@:.odb=.log))
 	grep -E $(ECO_SUMMARY) $(@:.odb=.log)
 
-$(ECO_BUILD)/change1/flow/final.odb: $(ECO_BASE) flow/eco/change1.tcl $(ECO_SCRIPTS)
+$(ECO_BUILD)/change1/flow/final.odb: $(ECO_BASE) flow/eco/change1.tcl $(ECO_SCRIPTS) $(ECO_SDC)
 	mkdir -p $(@D)
-	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/change1.tcl,$(@:.odb=.log))
+	STAGE_IN=$< STAGE_OUT=$@ FLOW_SDC=$(ECO_SDC) $(call layout,flow/eco/change1.tcl,$(@:.odb=.log))
 	grep -E $(ECO_SUMMARY) $(@:.odb=.log)
 
-$(ECO_BUILD)/both/flow/final.odb: $(ECO_BUILD)/change2/flow/final.odb flow/eco/change1.tcl $(ECO_SCRIPTS)
+$(ECO_BUILD)/both/flow/final.odb: $(ECO_BUILD)/change2/flow/final.odb flow/eco/change1.tcl $(ECO_SCRIPTS) $(ECO_SDC)
 	mkdir -p $(@D)
-	STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/change1.tcl,$(@:.odb=.log))
+	STAGE_IN=$< STAGE_OUT=$@ FLOW_SDC=$(ECO_SDC) $(call layout,flow/eco/change1.tcl,$(@:.odb=.log))
 	grep -E $(ECO_SUMMARY) $(@:.odb=.log)
 
 # the same merge as stepping A's GDS
