@@ -484,7 +484,9 @@ worst slack through every new gate.
 
 ``ECO_BASE`` is the stepping A database (``build/flow/final.odb`` by default)
 and ``ECO_STAGES`` its synthesis stages, which the equivalence checker takes as
-hints. The GDS is merged from the DEF as stepping A's.
+hints. ``ECO_SDC`` holds the constraints by which the stages time the result,
+the functional mode's by default. The GDS is merged from the DEF as stepping
+A's.
 
 Spares used
 ~~~~~~~~~~~
@@ -730,8 +732,12 @@ no net of it breaks a slew, load or fanout limit (run 21).
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By the flow's own extraction with the rules of the platform, in run 21. The
-endpoints are the registers that the changes feed, each with its worst slack.
+By the flow's own extraction with the rules of the platform and the
+functional mode's constraints, in run 21. The layout's merged constraints hold
+the paths of change 1 a margin inside the clock for stepping A, which stepping
+B need not keep, so the ECO stages are timed as sign-off times the functional
+mode. The endpoints are the registers that the changes feed, each with its
+worst slack.
 
 .. list-table::
    :header-rows: 1
@@ -744,29 +750,29 @@ endpoints are the registers that the changes feed, each with its worst slack.
      - Both
    * - setup, slow, worst
      - 1.081
-     - 0.874
+     - 0.876
      - 1.081
-     - 0.879
+     - 0.881
    * - hold, fast, worst
      - 0.130
      - 0.130
      - 0.130
-     - 0.130
+     - 0.126
    * - ``cells_admitted``, setup
      - 2.551
-     - 0.945
+     - 0.950
      - 2.550
-     - 0.949
+     - 0.953
    * - ``out_active[15]``, setup
      - 3.262
-     - 0.874
+     - 0.876
      - 3.265
-     - 0.879
+     - 0.881
    * - ``run_end[0]``, setup
      - 4.470
-     - 2.659
+     - 2.661
      - 4.470
-     - 2.660
+     - 2.663
    * - ``status_flag``, setup
      - 7.481
      - 7.481
@@ -774,9 +780,9 @@ endpoints are the registers that the changes feed, each with its worst slack.
      - 4.381
    * - ``out_data[14]``, setup, worst of 16
      - 4.222
-     - 4.219
+     - 4.220
      - 3.629
-     - 3.626
+     - 3.627
    * - skew at the slow corner
      - 0.253
      - 0.253
@@ -787,10 +793,11 @@ Change 1 becomes the worst path of the block. It runs from
 ``reserve_out15`` through ``full``, ``ncut_upper``, ``borrow3_n`` and ``bit3``
 into the tree of count bit 3 and on through the owner decode to
 ``out_active[15]``, and the adder of ``cells_admitted`` is 0.07 ns behind it.
-Sign-off read stepping A's worst path 0.46 ns worse than this extraction does
-(run 16), so the margin of change 1 at sign-off is smaller than the table
-shows. Stepping A can keep margin on these paths, since stepping B cannot
-resize or buffer.
+The worst hold of both changes (``scan_out[7]``) lost 4 ps to a rerouted
+neighbour. Sign-off read stepping A's worst path 0.46 ns worse than this
+extraction does (run 16), so the margin of change 1 at sign-off is smaller than
+the table shows. Stepping A can keep margin on these paths, since stepping B
+cannot resize or buffer.
 
 Equivalence
 ~~~~~~~~~~~
@@ -850,7 +857,11 @@ What was run
    * - Sign-off's equivalence of both and of change 2 alone with the
        resynthesized patched RTL (run 21)
      - pass
+   * - Sign-off's frozen check of both against stepping A, keeping ports,
+       clock tree, placement, base layers, pins, pin order and outline, from a
+       trial copy of the configuration (run 21)
+     - pass, no cell added, removed, moved or resized, 167 nets rerouted
 
-No stepping B testbench was run on the changed netlists. The changed layouts
-were not timed, extracted or checked by sign-off, and their layers below Metal1
-were not compared with stepping A.
+No stepping B testbench was run on the changed netlists. Sign-off did not
+time, extract or check the changed layouts beyond the two checks above, and
+their layers below Metal1 were not compared with stepping A.

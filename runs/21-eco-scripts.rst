@@ -59,6 +59,17 @@ The wires of the nets that gain a load are now destroyed and routed again with
 the rest. A trial that destroyed no wire at all also routed without a wiring
 fault, so the router joins such pins by itself.
 
+Constraints of the report
+-------------------------
+
+The layout's merged constraints now hold every path from the count, total,
+``reserve_out15`` and ``prefix[0][0]`` registers 1.0 ns inside the clock, to
+leave stepping B room. Read by the ECO stages, that margin showed change 1 on a
+rebuilt stepping A 0.475 ns short, against a ``max_delay`` of 7.25 ns rather
+than the clock. The stages therefore read the functional mode's constraints
+(``ECO_SDC``), as sign-off times the mode, and the final figures below are
+taken so.
+
 Results
 -------
 
@@ -86,9 +97,14 @@ Results
      - 0.886
      - 0
      - ``out_active[15]``
-   * - with the fanout rule, final
+   * - with the fanout rule
      - 19
      - 0.874
+     - 0
+     - ``out_active[15]``
+   * - final, the functional mode's constraints
+     - 19
+     - 0.876
      - 0
      - ``out_active[15]``
 
@@ -98,8 +114,8 @@ Final                                  A          change 1   change 2   both
 gates                                  .          19         23         42
 nets routed again, new                 .          22, 24     60, 43     82, 67
 antenna, router, wiring faults         .          0, 0, 0    0, 0, 0    0, 0, 0
-setup slow (ns)                        1.081      0.874      1.081      0.879
-hold fast (ns)                         0.130      0.130      0.130      0.130
+setup slow (ns)                        1.081      0.876      1.081      0.881
+hold fast (ns)                         0.130      0.130      0.130      0.126
 insertion delay slow (ns)              2.543      2.543      2.543      2.543
 skew slow (ns)                         0.253      0.253      0.253      0.253
 equivalence with the patched RTL       .          equal      equal      equal
@@ -117,6 +133,15 @@ configurations of both changes and of change 2::
 
     PASS  equiv        6 of 6 items passed, 53 s
     N/A   frozen       the configuration freezes nothing
+
+Sign-off's frozen check of both changes against stepping A, from a trial copy
+of that configuration with a ``[frozen]`` table that keeps ports, clock tree,
+placement, base layers, pins, pin order and outline::
+
+    PASS  frozen       7 of 7 items passed, 167 s
+
+Its report gives no cell added, removed, moved or resized, and 167 nets
+rerouted.
 
 The netlist of change 1 against the RTL of change 2 was found unequal, as it
 must be::
@@ -142,8 +167,15 @@ Not checked
 
 Timing and the electrical limits were read by the flow's extraction only. On
 stepping A sign-off read the worst path 0.46 ns worse than that (run 16), so
-the 0.874 ns of change 1 may shrink at sign-off. The configurations had no
-``[frozen]`` table yet, and slack, electrical, DRC, LVS and the comparison of
-the layers below Metal1 were not run. No testbench ran on the changed
-netlists. Stepping A is being rebuilt with a new spare grid and repair, and the
-scripts must be run again on it.
+the 0.876 ns of change 1 may shrink at sign-off. Slack, electrical, DRC, LVS
+and the comparison of the layers below Metal1 were not run. No testbench ran on the changed
+netlists, and the shift mode was not timed.
+
+Stepping A is being rebuilt with a new spare grid (157 clusters) and repair.
+On a first database of that rebuild, not yet released, the scripts ran
+unchanged: 19 and 23 gates, no antenna, router or wiring fault, setup 0.852 ns
+for change 1 and 0.881 ns for both, and both netlists proved equal to their
+patched RTL. Change 1 took three of its gates (``clear4``, ``borrow4_n``,
+``active``) from a cluster about 200 um from the count registers, since the two
+nearer clusters held too few NOR2 and NAND2B. The figures above must be taken
+again on the released database.
