@@ -52,3 +52,10 @@ failed there. The bad inputs were copies in the build folder, never committed.
      - a broken variant of the model or network for every check
      - each check reports its broken input as failing (table in the
        model's README)
+   * - scan swap, both-output hooks (``flow/scan_swap.tcl``)
+     - the run count pattern written without braces in
+       ``flow/settings/design.tcl``, so that Tcl took the escaped brackets as
+       a character class
+     - ``both outputs: 0 registers match *u_running_adder.run_count[*]*``
+       and ``no register matches the both-output pattern``, the stage
+       stopped

@@ -11,11 +11,24 @@ set hook_registers {
 }
 
 # hooks that stepping B reads inverted: translator valid bits, run count, table bit 31
-# (instance names keep their escaped brackets, so a bracket is two characters)
-set both_outputs {*u_translator.entry_valid* *u_running_adder.run_count?* *u_table.entry??31??*}
+# Each pattern is matched against the register's name with the database's escapes
+# removed, and must match at least one register.
+set both_outputs {
+    {*u_translator.entry_valid*}
+    {*u_running_adder.run_count\[*\]*}
+    {*u_table.entry\[31\]*}
+}
 
 # first stage of the reset synchroniser, never the end of a chain
 set reset_sync_first {*u_reset_sync.stage1*}
 
 # translators, whose neighbourhood gets extra spare A21O cells
 set translator_cells {*u_translator.*}
+
+# paths that the stepping B changes lengthen, reported on the final design
+set eco_paths {
+    {change 1, from the run count and total} from {u_running_adder.run_count* u_running_adder.run_total*}
+    {change 2, into the discard bit} to {*u_translator.out_data?14?*}
+    {change 2, from the valid bits} from {*u_translator.entry_valid*}
+    {change 2, from the flag's inputs} from {*u_table.entry?31?* u_ingress.slot_cycle* u_running_adder.out_active*}
+}
