@@ -582,10 +582,11 @@ it with their pins facing north (MX), all toward the east. The tables face the
 column across an 80 um channel, like the queue channels, and their west edges
 line up with the column's, which leaves the global route without overflow
 (run 16). The translators and
-output registers lie along the east edge. The running adder and the tag array
-take the north-west and south-west corners beside the tables, so that the west
-strip holds only the ingress path, and ``cn_config`` sits beside translator 0
-in the north-east. Each zone is sized from the units it holds at the outline's
+output registers lie along the east edge. The plan put the running adder and the tag array
+in the north-west and south-west corners beside the tables, so that the west
+strip holds only the ingress path, and ``cn_config`` beside translator 0 in
+the north-east. As placed, the running adder lies in the north-east beside the
+translators that its intervals feed. Each zone is sized from the units it holds at the outline's
 density, and the floorplan script reports the density of each zone.
 
 The first synthesis did not fit this plan. The tag array needs about
@@ -646,30 +647,31 @@ drops add: the block's grid is held to 1.5% from its pins, and the chip to
 Spare cells
 -----------
 
-Spare cells are placed in compact clusters. The plan put them at about 2% of
-the standard-cell area, but the 120 um reach below sets their number, and
-each cluster's contents set its area. A cluster of every type with its scan
-flip-flop takes about 200 um², and the outline needs about 190 clusters (148
-on the grid, 12 along the channels and the rest where the grid leaves a gap
-beside a macro), so the spares take 3.2% of the standard-cell area. The reach
-is the binding target, so the share is accepted as it comes. Each cluster holds all spare types (at least inverter, buffer, NAND2,
-NOR2, AND2, OR2, NAND2B, A21OI, O21AI, XOR2, MUX2, A21O and tie cells) and one
-scan flip-flop, which is placed before the clock tree, clocked by a leaf of
-it and stitched into a scan chain. Clusters near the translators carry extra
-A21O cells for stepping B.
+Spare cells are placed in compact clusters, at about 2% of the standard-cell
+area. Each cluster holds all spare types (inverter, buffer, NAND2, NOR2, AND2,
+OR2, NAND2B, A21OI, O21AI, XOR2, MUX2, A21O and tie cells) and one scan
+flip-flop, which is placed before the clock tree, clocked by a leaf of it and
+stitched into a scan chain. A cluster takes about 200 um², so 2% of the
+standard-cell area allows about 120 clusters. Clusters near the translators
+carry two more A21O cells for the discard change, and clusters within 150 um
+of the run count registers carry two more XOR2 and one more OR2 for the
+reserved-output change.
 
-No cell centre may be farther than 120 um from a spare of each type. On a
-square grid of pitch p the farthest point from a cluster is the centre of a
-grid square, p / √2 away, and a cluster of radius s adds s, so
-p / √2 + s <= 120 um. A pitch of 140 um gives 99 um and leaves 21 um for the
-cluster radius. Grid points that fall on a macro are lost, so further
-clusters are placed along each macro channel at the same pitch. A cell in an
-80 um channel is then at most √(70² + 40²) = 81 um from a channel cluster.
-Grid points can still leave gaps beside the outer edges of the queue column
-and the tables, so after global placement the flow adds a cluster at the
-placed cell farthest from every cluster, and repeats until every placed cell
-is within reach. Coverage is measured on the
-routed design for every type.
+No cell centre may be farther than 120 um from a spare of each type. A cluster
+spreads up to s = 12 um from its centre, so every cell must lie within
+r = 108 um of a cluster centre. On a square grid of pitch p the farthest point
+is p / √2 from a grid point, which needs p = 153 um and one cluster for every
+23,300 um². On a staggered grid, whose rows lie p √3 / 2 apart and are offset
+by half a pitch, the farthest point is p / √3 away, so p = r √3 = 187 um and
+each cluster serves 30,300 um², 23% fewer than the square grid. Over the core
+of 3.61 mm² that is at most 119 points, before those over the macros.
+
+The flow lays the staggered grid from the core's corner. A grid point over a
+macro moves to the nearest free place within 30 um, and a point that reaches no
+logic cell is left out. The cells that the grid then leaves out of reach, along
+the edges of the queue column and the tables, are covered greedily from free
+places every 20 um, and a cluster whose cells are all within reach of others is
+dropped. Coverage and share are measured on the routed design for every type.
 
 Stepping B
 ==========

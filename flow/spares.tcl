@@ -36,84 +36,181 @@ proc is_free {x y} {
     return 0
 }
 
-# cluster places: the grid, then the queue channels
+# Cluster places. A staggered grid, rows half a pitch apart, leaves no point farther
+# than pitch / sqrt(3) from a cluster, so its pitch is the reach, less the cluster's
+# own spread, times sqrt(3). A grid point over a macro moves to the nearest free place,
+# and one that reaches no logic is left out. Cells that the grid then leaves out of
+# reach are covered greedily from free points every few microns, and a cluster whose
+# cells all have another one is dropped again.
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
-set columns [expr {int(ceil([microns [$core dx]] / $spare_pitch))}]
-set lines [expr {int(ceil([microns [$core dy]] / $spare_pitch))}]
-set step_x [expr {[microns [$core dx]] / $columns}]
-set step_y [expr {[microns [$core dy]] / $lines}]
-set places {}
-for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $lines} {incr j} {
-        set x [expr {$core_x + ($i + 0.5) * $step_x}]
-        set y [expr {$core_y + ($j + 0.5) * $step_y}]
-        if {[is_free $x $y]} { lappend places [list $x $y] }
-    }
-}
-set grid_clusters [llength $places]
+set core_w [microns [$core dx]]
+set core_h [microns [$core dy]]
+set limit [expr {$spare_reach - $spare_spread}]
+set pitch [expr {$limit * sqrt(3)}]
+set row_pitch [expr {$pitch * sqrt(3) / 2}]
 
-set upright {}
-set mirrored {}
-foreach inst [insts_of_master $queue_macro] {
-    if {[$inst getOrient] eq "R0"} { lappend upright $inst } else { lappend mirrored $inst }
-}
-foreach upper $upright {
-    set top [microns [[$upper getBBox] yMin]]
-    set bottom ""
-    foreach lower $mirrored {
-        set edge [microns [[$lower getBBox] yMax]]
-        if {$edge < $top && ($bottom eq "" || $edge > $bottom)} { set bottom $edge }
-    }
-    set y [expr {($top + $bottom) / 2}]
-    set x0 [microns [[$upper getBBox] xMin]]
-    set width [microns [[$upper getBBox] dx]]
-    for {set k 0} {$k < $channel_clusters} {incr k} {
-        lappend places [list [expr {$x0 + ($k + 0.5) * $width / $channel_clusters}] $y]
-    }
-}
-set channel_total [expr {[llength $places] - $grid_clusters}]
-
-# more clusters where a placed cell is still too far from one
+# logic in the rows; global placement may still leave a cell over a macro
 set logic {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE"} continue
     set box [$inst getBBox]
-    lappend logic [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$inst getName]]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set in_row 0
+    foreach row $rows {
+        lassign $row x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y < $y1} { set in_row 1; break }
+    }
+    if {$in_row} { lappend logic [list $x $y [$inst getName]] }
 }
-set limit [expr {$spare_reach - $spare_spread}]
-set nearest [lrepeat [llength $logic] 1e9]
-set pending $places
-set added 0
-while {[llength $pending]} {
-    foreach place $pending {
-        lassign $place px py
-        set index 0
-        foreach cell $logic {
-            set distance [expr {hypot([lindex $cell 0] - $px, [lindex $cell 1] - $py)}]
-            if {$distance < [lindex $nearest $index]} { lset nearest $index $distance }
-            incr index
-        }
-    }
-    set pending {}
-    set worst 0.0
-    set index 0
-    foreach distance $nearest {
-        if {$distance > $limit && $distance > $worst} {
-            set worst $distance
-            set far [lindex $logic $index]
-        }
-        incr index
-    }
-    if {$worst > 0} {
-        set place [lrange $far 0 1]
-        lappend places $place
-        lappend pending $place
-        incr added
+
+# Port buffers and hold buffers come later, next to the pins, so each pin counts as a
+# cell at the core's edge.
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {min(max($x, $core_x), $core_x + $core_w)}]
+        set y [expr {min(max($y, $core_y), $core_y + $core_h)}]
+        lappend logic [list $x $y [$term getName]]
     }
 }
+
+# cells binned by place
+set bins [dict create]
+set index 0
+foreach cell $logic {
+    lassign $cell x y
+    dict lappend bins [expr {int(($x - $core_x) / $candidate_step)}],[expr {int(($y - $core_y) / $candidate_step)}] $index
+    incr index
+}
+set span [expr {int(ceil($limit / $candidate_step)) + 1}]
+proc cells_within {x y} {
+    global bins logic limit core_x core_y candidate_step span
+    set i0 [expr {int(($x - $core_x) / $candidate_step)}]
+    set j0 [expr {int(($y - $core_y) / $candidate_step)}]
+    set cells {}
+    for {set i [expr {$i0 - $span}]} {$i <= $i0 + $span} {incr i} {
+        for {set j [expr {$j0 - $span}]} {$j <= $j0 + $span} {incr j} {
+            if {![dict exists $bins $i,$j]} continue
+            foreach k [dict get $bins $i,$j] {
+                set cell [lindex $logic $k]
+                if {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= $limit} { lappend cells $k }
+            }
+        }
+    }
+    return $cells
+}
+
+# the staggered grid
+set candidates {}
+set reach {}
+set grid_points 0
+for {set j 0} {$j * $row_pitch <= $core_h + $row_pitch} {incr j} {
+    set y [expr {$core_y + $j * $row_pitch}]
+    for {set i 0} {$i * $pitch <= $core_w + $pitch} {incr i} {
+        set x [expr {$core_x + ($i + ($j % 2) / 2.0) * $pitch}]
+        set place ""
+        foreach radius $snap_radii {
+            set angles [expr {$radius == 0 ? 0 : "0 30 60 90 120 150 180 210 240 270 300 330"}]
+            foreach angle $angles {
+                set px [expr {$x + $radius * cos($angle * acos(-1) / 180)}]
+                set py [expr {$y + $radius * sin($angle * acos(-1) / 180)}]
+                if {[is_free $px $py]} { set place [list $px $py]; break }
+            }
+            if {$place ne ""} break
+        }
+        if {$place eq ""} continue
+        set cells [cells_within {*}$place]
+        if {![llength $cells]} continue
+        lappend candidates $place
+        lappend reach $cells
+        incr grid_points
+    }
+}
+set chosen [lsearch -all [lrepeat $grid_points 1] 1]
+set covered [lrepeat [llength $logic] 0]
+set left [llength $logic]
+foreach cells $reach {
+    foreach k $cells {
+        if {![lindex $covered $k]} {
+            lset covered $k 1
+            incr left -1
+        }
+    }
+}
+puts "spare cover: $grid_points points of a staggered grid at a pitch of [format %.1f $pitch] um leave $left cells out of reach"
+
+# free points for the cells left out
+for {set x [expr {$core_x + $candidate_step / 2}]} {$x < $core_x + $core_w} {set x [expr {$x + $candidate_step}]} {
+    for {set y [expr {$core_y + $candidate_step / 2}]} {$y < $core_y + $core_h} {set y [expr {$y + $candidate_step}]} {
+        if {![is_free $x $y]} continue
+        set cells [cells_within $x $y]
+        set open 0
+        foreach k $cells { if {![lindex $covered $k]} { set open 1; break } }
+        if {!$open} continue
+        lappend candidates [list $x $y]
+        lappend reach $cells
+    }
+}
+
+# greedy cover, each candidate's gain counted again only when it reaches the top
+set gains {}
+for {set index $grid_points} {$index < [llength $candidates]} {incr index} {
+    lappend gains [list [llength [lindex $reach $index]] $index]
+}
+set gains [lsort -integer -decreasing -index 0 $gains]
+while {$left > 0 && [llength $gains]} {
+    lassign [lindex $gains 0] stale index
+    set gain 0
+    foreach k [lindex $reach $index] { if {![lindex $covered $k]} { incr gain } }
+    if {$gain < $stale} {
+        set gains [lsort -integer -decreasing -index 0 [lreplace $gains 0 0 [list $gain $index]]]
+        continue
+    }
+    set gains [lrange $gains 1 end]
+    if {!$gain} break
+    lappend chosen $index
+    foreach k [lindex $reach $index] {
+        if {![lindex $covered $k]} {
+            lset covered $k 1
+            incr left -1
+        }
+    }
+}
+# a point that no free place reaches, such as a pin above a table, is reported and left
+set index 0
+foreach cell $logic {
+    if {![lindex $covered $index]} {
+        lassign $cell x y name
+        puts [format "spare cover: %s at (%.1f, %.1f) um is out of reach of every free place" $name $x $y]
+    }
+    incr index
+}
+
+# drop a chosen point whose cells all have another cluster, the least useful first
+set count [lrepeat [llength $logic] 0]
+foreach index $chosen {
+    foreach k [lindex $reach $index] { lset count $k [expr {[lindex $count $k] + 1}] }
+}
+set dropped 0
+foreach index [lsort -command {apply {{a b} {
+    expr {[llength [lindex $::reach $a]] - [llength [lindex $::reach $b]]}
+}}} $chosen] {
+    set needed 0
+    foreach k [lindex $reach $index] { if {[lindex $count $k] < 2} { set needed 1; break } }
+    if {$needed} continue
+    foreach k [lindex $reach $index] { lset count $k [expr {[lindex $count $k] - 1}] }
+    set chosen [lsearch -all -inline -not -exact $chosen $index]
+    incr dropped
+}
+set places [lmap index $chosen { lindex $candidates $index }]
+puts [format "spare cover: %d clusters, %d of them added to the grid's, %d dropped as redundant, reach %.1f um" \
+    [llength $places] [expr {[llength $places] + $dropped - $grid_points}] $dropped $limit]
 
 # translators
 set translator_places {}
@@ -122,6 +219,15 @@ foreach cell $logic {
         if {[string match $pattern [lindex $cell 2]]} { lappend translator_places [lrange $cell 0 1] }
     }
 }
+
+# running adder's count registers, whose neighbourhood gets more cells for the reserved-output change
+set adder_places {}
+foreach cell $logic {
+    foreach pattern $adder_cells {
+        if {[string match $pattern [string map {\\ {}} [lindex $cell 2]]]} { lappend adder_places [lrange $cell 0 1] }
+    }
+}
+if {![llength $adder_places]} { error "no register matches $adder_cells" }
 
 proc input_pins {master} {
     lmap mterm [$master getMTerms] {
@@ -135,6 +241,7 @@ proc new_net {name} {
 }
 
 # each cluster: the gates with inputs tied low, and one scan flop on the clock tree
+set spare_flop_master [$db findMaster $spare_flop]
 set site_width_dbu [dbu $site_width]
 set row_height_dbu [dbu $row_height]
 set spare_area 0.0
@@ -148,6 +255,16 @@ foreach place $places {
         if {hypot([lindex $spot 0] - $x, [lindex $spot 1] - $y) < $translator_reach} {
             for {set k 1} {$k <= $translator_a21o} {incr k} {
                 lappend cells a21o_$k [dict get $spare_gates a21o]
+            }
+            break
+        }
+    }
+    foreach spot $adder_places {
+        if {hypot([lindex $spot 0] - $x, [lindex $spot 1] - $y) < $adder_reach} {
+            dict for {kind number} $adder_extra {
+                for {set k 1} {$k <= $number} {incr k} {
+                    lappend cells ${kind}_$k [dict get $spare_gates $kind]
+                }
             }
             break
         }
@@ -178,15 +295,21 @@ foreach place $places {
         }
     }
 
-    # pack the cluster in rows of about two spreads, from its grid point
-    set origin_x [expr {([dbu $x] - [dbu $spare_spread]) / $site_width_dbu * $site_width_dbu + [$core xMin] % $site_width_dbu}]
-    set origin_y [expr {([dbu $y] - [$core yMin]) / $row_height_dbu * $row_height_dbu + [$core yMin]}]
+    # pack the cluster in a square about its place, row by row
+    set total 0
+    foreach name $members {
+        set total [expr {$total + [[[$block findInst $name] getMaster] getWidth]}]
+    }
+    set row_width [expr {max(int(sqrt($total * $row_height_dbu)), [$spare_flop_master getWidth])}]
+    set lines [expr {int(ceil(double($total) / $row_width)) + 1}]
+    set origin_x [expr {([dbu $x] - $row_width / 2 - [$core xMin]) / $site_width_dbu * $site_width_dbu + [$core xMin]}]
+    set origin_y [expr {([dbu $y] - $lines * $row_height_dbu / 2 - [$core yMin]) / $row_height_dbu * $row_height_dbu + [$core yMin]}]
     set cursor $origin_x
     set line 0
     foreach name $members {
         set inst [$block findInst $name]
         set width [[$inst getMaster] getWidth]
-        if {$cursor + $width > $origin_x + 2 * [dbu $spare_spread]} {
+        if {$cursor + $width > $origin_x + $row_width} {
             set cursor $origin_x
             incr line
         }
@@ -214,7 +337,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
-puts [format "%d spare clusters (%d on the grid, %d in channels, %d added for reach), %d cells, %.0f um2, %.1f%% of the standard-cell area" \
-    $cluster $grid_clusters $channel_total $added $spare_count $spare_area [expr {100 * $spare_area / $cell_area}]]
+puts [format "%d spare clusters, %d cells, %.0f um2, %.2f%% of the standard-cell area" \
+    $cluster $spare_count $spare_area [expr {100 * $spare_area / $cell_area}]]
 
 save_stage

@@ -1,8 +1,8 @@
-# one cluster of every type at each grid point, and along every queue channel
-set spare_pitch 140.0
+# one cluster of every type within reach of every logic cell, places tried every 20 um
 set spare_reach 120.0
-set spare_spread 12.0
-set channel_clusters 3
+set spare_spread 14.0
+set candidate_step 20.0
+set snap_radii {0 5 10 15 20 25 30}
 set spare_gates {
     inv sg13g2_inv_1
     buf sg13g2_buf_1
@@ -26,3 +26,9 @@ set tie_high sg13g2_tiehi
 # clusters near the translators carry more A21O cells for the discard change
 set translator_a21o 2
 set translator_reach 150.0
+
+# clusters near the run count registers carry the gates that the reserved-output change
+# takes beyond one of each type (four XOR2, three NAND2B, three NOR2, two OR2)
+set adder_cells {{*u_running_adder.run_count\[*\]*}}
+set adder_reach 150.0
+set adder_extra {xor2 2 or2 1 nand2b 1 nor2 1}
