@@ -55,3 +55,12 @@ set_output_delay {*}$shift_outside -min 0.0 [get_ports {scan_out[*]}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # the synchroniser resolves any edge of rst_n, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
+
+# room for stepping B
+# The reserved-output change puts a decrement of spare gates between these registers
+# and their loads, and a metal-only change can neither resize nor buffer. Layout holds
+# their paths 1.0 ns inside the clock so that the change still meets it. Sign-off's
+# constraints time them against the clock alone.
+set reserve_registers [get_cells {u_running_adder.run_count* u_running_adder.run_total* \
+    u_running_adder.reserve_out15* u_running_adder.prefix?0??0?*}]
+set_max_delay [expr {$core_period - 0.26 - 1.0}] -from $reserve_registers

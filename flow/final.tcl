@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/design.tcl
 
 open_stage {slow fast}
 
@@ -11,15 +12,25 @@ check_placement -verbose
 save_stage
 write_verilog [file rootname $::env(STAGE_OUT)].v
 
-# timing on extracted wires, for our own view only; sign-off extracts its own
-# The mean clock arrival that the constraints read needs parasitics, and the loads that
-# they set are timed right only once the layout is extracted again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# timing on extracted wires at each corner's RC, for our own view only; sign-off
+# extracts its own. The mean clock arrival that the constraints read needs parasitics,
+# and the loads that they set are timed right only once the parasitics are read again.
+extract_corners $platform_dir/rcx_patterns.rules
 follow_tree
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $platform_dir/rcx_patterns.rules
 report_corners
 foreach corner {slow fast} {
     report_clock_tree [measure_clock_tree $corner $port_register_ports]
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+# room for the stepping B changes, which can neither resize nor buffer
+foreach {label direction patterns} $eco_paths {
+    set cells [get_cells $patterns]
+    if {![llength $cells]} { error "no cell matches $patterns" }
+    set ends [find_timing_paths -path_delay max -corner slow -$direction $cells -group_path_count 1]
+    if {![llength $ends]} { error "no timed path $direction $patterns" }
+    puts [format "room for %s: %d registers, worst setup slack %.3f ns" $label [llength $cells] \
+        [get_property [lindex $ends 0] slack]]
+}

@@ -66,6 +66,27 @@ proc follow_tree {} {
     set_propagated_clock [all_clocks]
 }
 
+# extracted parasitics for each corner, capacitance scaled as the corner's RC
+proc extract_corners {rules} {
+    global corner_capacitance
+    set nominal [file rootname $::env(STAGE_OUT)]_nominal.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $nominal
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)} $text -> unit scale_unit]} {
+        error "no C_UNIT line in $nominal"
+    }
+    dict for {corner scale} $corner_capacitance {
+        set scaled [file rootname $::env(STAGE_OUT)]_$corner.spef
+        set handle [open $scaled w]
+        puts -nonewline $handle [regsub {\*C_UNIT\s+[^\n]*} $text "*C_UNIT [expr {$unit * $scale}] $scale_unit"]
+        close $handle
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc save_stage {} {
     write_db $::env(STAGE_OUT)
     write_def [file rootname $::env(STAGE_OUT)].def

@@ -19,3 +19,8 @@ set track_pitch_y 0.42
 set top_track_layer TopMetal1
 set top_track_offset 1.46
 set top_track_pitch 2.28
+
+# Sign-off times the slow corner with maximum and the fast corner with minimum
+# interconnect capacitance, 12% either side of the extraction rules' nominal value.
+# The flow's last timing report scales its extraction the same way.
+set corner_capacitance {slow 1.12 fast 0.88}

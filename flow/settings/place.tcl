@@ -13,7 +13,10 @@ set dont_use_cells {
     sg13g2_ebufn_* sg13g2_einvn_*
 }
 
-# repair at placement
-set slew_margin 10
-set cap_margin 10
+# Repair keeps slews under 1.26 ns and loads under 60% of each cell's limit. The
+# kit's delay tables end at 2.51 ns and 0.3 pF (for a x1 drive), but their last step
+# spans 1.26 to 2.51 ns and 0.18 to 0.3 pF, and weak cells on long wires left in that
+# step read 0.5 ns slower at sign-off's maximum RC than at nominal.
+set slew_margin 50
+set cap_margin 40
 set setup_margin 0.1
