@@ -116,9 +116,11 @@ $(FINAL_GDS): $(FINAL) flow/merge_gds.py
 		|| { tail -20 $(@:.gds=_gds.log); exit 1; }
 	tail -1 $(@:.gds=_gds.log)
 
-# Sign-off from a clean build: every stage to GDS, the whole sign-off run, then the
-# project's own checks on the final layout. The run takes most of an hour, and
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off from a clean build: every stage to GDS, the whole sign-off run and the
+# project's own checks on the final layout, then stepping B's databases, sign-off
+# runs, checks and layer comparisons, the spare map and the hand-off views
+# (make/release.mk). The run takes about three hours, and SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_OUT := $(FLOW)/signoff
 SIGNOFF_CHECKS := CLOCK_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL:.odb=.v) \
 	CLOCK_SPEF_SLOW="$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null)" \
@@ -129,7 +131,8 @@ signoff:
 	$(MAKE) gds
 	signoff run signoff/copynet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(FLOW)/signoff.log; \
-		$(MAKE) checks $(SIGNOFF_CHECKS) || status=1; exit $$status
+		$(MAKE) checks $(SIGNOFF_CHECKS) || status=1; \
+		$(MAKE) release-b || status=1; exit $$status
 
 # setup, hold and the electrical limits on the present layout, between full runs
 signoff-timing:
@@ -190,7 +193,7 @@ function-checks:
 ci: check-model function-checks function-checks-b layout-ci equiv early
 
 clean-flow:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(ECO_BUILD) $(VIEWS_BUILD)
 
 # checks of the targets that sign-off does not measure: clock tree, spare cells,
 # scan shift and four-state simulation, by default on the flow's newest outputs

@@ -3,13 +3,37 @@ name = "copynet-b"
 design = "build/eco/both/source/design.json"
 patience = 3
 
+# the routed stepping A that the ECO starts from
+[vars]
+stepping_a = "build/flow"
+
 # stepping B with both changes, from the copy that make builds and patches under build/eco
 [files]
 synth = "build/eco/both/synth/copynet.v"
 def = "build/eco/both/flow/final.def"
 gds = "build/eco/both/flow/final.gds"
 
-# [frozen] goes here: the stepping A database that the ECO starts from, and what it keeps
+# metal-only: stepping A's routed layout with every cell, place, pin and the clock tree kept
+[frozen]
+start = "$stepping_a/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "stepping B rewires spare cells of stepping A on the metal layers only"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"
