@@ -504,13 +504,13 @@ proc save_eco {} {
     write_verilog [file rootname $::env(STAGE_OUT)].v
 }
 
-# timing on extracted wires, and the worst paths through every new gate
+# timing on extracted wires at each corner's RC, and the worst paths through every new gate
 proc report_eco {} {
     global platform_dir eco_gates spare_choice port_register_ports
     set rules $platform_dir/rcx_patterns.rules
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_corners $rules
     follow_tree
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_corners $rules
     report_corners
     foreach corner {slow fast} {
         report_clock_tree [measure_clock_tree $corner $port_register_ports]
