@@ -136,11 +136,12 @@ rules take off about as much.
 The views time the corners as sign-off does. Each SPEF is the nominal
 extraction with the interconnect capacitance scaled by 1.12 at the slow corner,
 1.0 at the typical corner and 0.88 at the fast corner, given as the file's
-``*C_UNIT``. Resistance stays nominal. Vias take the technology LEF's
-resistance, because the routed database keeps a tenth of it from the wire
-estimate of the flow. With the PDK's spread applied to resistance as well, the
-worst setup slack of mode ``func`` at the slow corner would fall from 0.537 ns
-to 0.440 ns (run 22).
+``*C_UNIT``. Resistance stays nominal, and vias keep the resistance that the
+routed database holds, as in the flow's final timing report. On the layout of
+run 18 that extraction read 0.599 ns of setup slack at the slow corner against
+sign-off's 0.620 ns, while the technology LEF's via resistance, ten times
+higher, read 0.537 ns (run 22). With the PDK's spread applied to resistance as
+well, the slack would fall to 0.440 ns.
 
 Timing models
 ~~~~~~~~~~~~~

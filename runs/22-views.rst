@@ -130,3 +130,10 @@ Not checked
 The abstract's pin shapes against the GDS, the netlists against the database
 beyond their cell count (68,065 in each stepping, as sign-off's for stepping
 A), and the views in a chip-level run.
+
+Later change
+------------
+
+The views now keep the database's via resistance, as the flow's final timing
+report does, because that extraction read 0.599 ns against sign-off's 0.620 ns
+on the same layout (run 23), closer than the LEF's values.

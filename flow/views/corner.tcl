@@ -12,7 +12,7 @@ read_layout [list $corner]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(VIEW_WORK)/nominal_$corner.spef
-set scale [dict get $spef_capacitance $corner]
+set scale [dict get $corner_capacitance $corner]
 set input [open $::env(VIEW_WORK)/nominal_$corner.spef]
 set text [read $input]
 close $input
