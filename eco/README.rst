@@ -401,32 +401,112 @@ and should be named there instead.
 Tests for stepping B
 --------------------
 
+The stepping B tests are parts of the generated cases, written by the model
+and generator of each copy. ``change1_model.patch`` and
+``change2_model.patch`` give the model the behaviour of their change and add
+the tests and two self-checks each. ``change1_bench.patch`` and
+``change2_bench.patch`` move the testbench's own rules where a change moves
+them. Sign-off allows 12 testbench runs and stepping A has 11, so the tests
+extend existing cases and add no run: change 1 ends ``multicast`` and change 2
+starts ``reset``. Every other case is regenerated in the copy from the patched
+model, and ``config``, ``random1`` and ``random2``, which set ``CONTROL[0]`` or
+write invalid entries, check the changes as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Test
+     - Expected at the pins
+     - Case
+   * - Lone 16-copy cell at the head, bit set (DR-01)
+     - admitted in its slot, copies 0 to 14 on outputs 0 to 14, output 15
+       idle, the queue moves on, ``LAST_RUN`` = 0x0110
+     - multicast
+   * - Full runs of two or more cells, bit set (4 x 4, 8 + 8, 8 x 2,
+       7 x 1 + 9, 5 + 4 + 7)
+     - last cell sent in the next slot, output 15 idle, ``CELLS_ADMITTED``
+       counts every cell once, ``COPIES_SENT`` counts the copies that leave
+     - multicast
+   * - Runs of 15 copies or fewer, bit set, and any run with the bit clear
+     - as stepping A
+     - multicast
+   * - Bit written in cycle 31 between two full runs, cleared and then set
+     - the cut follows the bit held during the admitting slot
+     - multicast
+   * - Configuration cells after power-up with random tables (DR-08)
+     - responses never discarded, ``STATUS[0]`` reads 0
+     - reset
+   * - Invalid entry on each of outputs 4t to 4t+3 of every table, each
+       after a reset
+     - that copy alone has discard set, ``STATUS[0]`` reads 1 and stays 1
+       until reset
+     - reset
+   * - Configuration read of an invalid entry, then data copies of valid
+       entries on that replica's outputs in the next slot
+     - ``STATUS[0]`` stays 0
+     - reset
+   * - Ingress discard set, entry valid and entry invalid
+     - discard copied as in stepping A
+     - reset
+
+At the block's window of 8, sixteen unicast cells form two runs of 8 copies,
+which are not full and are not cut. The runs of eight two-copy cells and of
+seven unicast cells and one of 9 copies take the place of 16 x 1. ``LAST_RUN``
+after a cut run of two or more cells cannot be seen at the pins, because the
+cell that waits heads the next run and a register read is only admitted after
+it. The lone cell shows the run before the cut (0x0110, where 15 copies
+leave). The tables power up with random contents, so the model returns unknown
+data for a table read of an entry that was never written, and the generator
+marks those expected lines to leave the data unchecked (bit 293). The DR-08
+part reads one such entry of each replica.
+
+The testbench follows ``CONTROL[0]`` from the answers to register writes and,
+while it is set, expects 15 copies of a cell of 16 copies. It accepts a
+discard bit that the translator adds and still requires the one that the cell
+brings. Sign-off starts every testbench run from the repository root, so
+``bench_cases.patch`` makes the copy's testbench read the cases of its own
+tree. That patch belongs to every variant and is applied by the rule that
+generates the cases, after the change patches.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Test
-     - Expected at the pins
-   * - Lone 16-copy cell at the head, bit set (DR-01)
-     - admitted in its slot, copies 0 to 14 on outputs 0 to 14, output 15
-       idle, the queue moves on, ``LAST_RUN`` = 0x0110
-   * - Full runs of two or more cells, bit set (4 x 4, 16 x 1, 8 + 8)
-     - last cell sent in the next slot, output 15 idle, ``CELLS_ADMITTED``
-       counts every cell once, ``LAST_RUN`` shows the run before the cut
-   * - Runs of 15 copies or fewer, bit set, and any run with the bit clear
-     - as stepping A
-   * - Bit written in cycle 31 between two full runs
-     - the cut follows the bit held during the admitting slot
-   * - Configuration cells after power-up with random tables (DR-08)
-     - responses never discarded, ``STATUS[0]`` reads 0
-   * - Invalid entry on each of outputs 4t to 4t+3 of every table
-     - that copy alone has discard set, ``STATUS[0]`` reads 1 and stays 1
-       until reset
-   * - Configuration read of an invalid entry, then data copies of valid
-       entries on that replica's outputs in the next slot
-     - ``STATUS[0]`` stays 0
-   * - Ingress discard set, entry valid
-     - discard copied as in stepping A
+   * - Make target
+     - Runs
+   * - ``bench-b-cases``
+     - the copies of change 1, change 2 and both, with each copy's cases
+       generated into its ``tests/cases``
+   * - ``bench-b-model``
+     - the patched model's self-checks in each copy
+   * - ``bench-b-rtl``
+     - every case on each copy's RTL in the simulator, in four states
+   * - ``function-checks-b``
+     - sign-off's lock, design and testbench checks of ``copynet_b.toml``
+       (both changes), in CI
+   * - ``function-checks-b-change2``
+     - the same for ``copynet_b_change2.toml`` (change 2 alone)
+   * - ``bench-b``
+     - all of the above
+   * - ``bench-b-netlist``
+     - the testbench on ``B_NETLIST`` with the kit's cell models, with the
+       cases of ``B_VARIANT`` (``both``), or of stepping A with ``B_SOURCE=.``
+
+.. list-table:: Self-checks added to the model
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Broken input
+   * - output 15 reserved
+     - a lone full cell cut like a run, which stalls the queue
+   * - ``CELLS_ADMITTED`` after a cut
+     - the waiting cell also counted in the slot that cut it
+   * - invalid entry
+     - a flag that follows the last slot instead of holding
+   * - read of an invalid entry
+     - a flag that configuration reads also set
 
 ECO scripts
 -----------
@@ -861,7 +941,51 @@ What was run
        clock tree, placement, base layers, pins, pin order and outline, from a
        trial copy of the configuration (run 21)
      - pass, no cell added, removed, moved or resized, 167 nets rerouted
+   * - Model and testbench patches with the RTL patches, as ``make`` applies
+       them for change 1, change 2 and both
+     - no fuzz, with offsets where both changes touch one file
+   * - ``make bench-b`` at commit ``bed916c``
+     - 39,360, 43,829 and 45,685 generated cycles for change 1, change 2 and
+       both, model self-checks 19, 19 and 21 passed, 11 of 11 cases pass on
+       each RTL in four states, sign-off's lock, design and bench pass for
+       both and for change 2 (15 of 15 items, 40 s and 45 s), 2 min 29 s in
+       all
+   * - Cases of each copy on stepping A's RTL, in four states
+     - change 1: ``multicast``, ``config`` and ``random1`` fail. Change 2:
+       ``reset``, ``random1`` and ``random2`` fail. Both: those five fail. The
+       first errors are output 15 valid at the lone cell (cycle 3841 of
+       ``multicast``) and output 0 without its discard bit (cycle 2118 of
+       ``reset``)
+   * - Sign-off's design and bench on ``copynet_b.toml`` with stepping A's RTL
+       in the copy
+     - bench fails, 10 of 15 items, the same five cases
+   * - Model of both with the lone cell keeping copy 15
+     - ``bench-b-model`` fails, output 15 reserved and generated cases
+   * - Testbench of change 1 on stepping A's RTL with stepping A's ``config``
+       case, whose expected lines keep copy 15
+     - fails, "cell 47 left with 16 copies, header asks for 15"
+   * - Testbench of change 2 on RTL that drops the ingress discard bit
+       (``unicast``)
+     - fails, "output 3 discard and group 0f, cell has 2f", as well as on the
+       expected data
+   * - Copy's testbench with its cases removed
+     - fails, it cannot open ``tb/../tests/cases/config.stim.hex``
+   * - ``bench-b-netlist`` on stepping A's ``build/flow/final.v`` with
+       ``B_SOURCE=.``
+     - 6 of 11 pass. ``unicast``, ``multicast``, ``config``, ``strobe`` and
+       ``gating`` fail on unknown table data in the first copies (0x080X for
+       0x0801), because the netlist starts from X and registers without
+       reset make the output owners unknown in four states
+   * - ``bench-b-netlist`` on the routed netlist of both changes (run 21)
+     - 5 of 11 pass, the six others fail on unknown data in the same way
+   * - The same runs by hand, with the simulator's random start of every
+       register
+     - 11 of 11 pass on stepping A's netlist, and on the routed netlists of
+       change 1, change 2 and both (run 21) with the cases of each copy.
+       ``multicast`` and ``reset`` of both fail on stepping A's netlist
 
-No stepping B testbench was run on the changed netlists. Sign-off did not
-time, extract or check the changed layouts beyond the two checks above, and
-their layers below Metal1 were not compared with stepping A.
+The testbench ran on the changed netlists only by hand with a random register
+start, which no recipe in ``tools/`` gives yet, so ``bench-b-netlist`` fails
+from X until ``B_NETLIST_CHECK`` names such a recipe. Sign-off did not time,
+extract or check the changed layouts beyond the two checks above, and their
+layers below Metal1 were not compared with stepping A.
