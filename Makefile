@@ -193,7 +193,7 @@ function-checks:
 ci: check-model function-checks function-checks-b layout-ci equiv early
 
 clean-flow:
-	rm -rf $(FLOW) $(ECO_BUILD) $(VIEWS_BUILD)
+	rm -rf $(FLOW) $(ECO_BUILD) $(VIEWS_BUILD) $(B_BENCH)
 
 # checks of the targets that sign-off does not measure: clock tree, spare cells,
 # scan shift and four-state simulation, by default on the flow's newest outputs

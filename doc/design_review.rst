@@ -31,8 +31,9 @@ of the flow is marked planned until that stage has run.
      - The cut applies only to runs of two or more cells. A lone 16-copy cell
        is admitted with its interval cut to outputs 0 to 14, so a group of 16
        copies loses its last copy while the bit is set.
-     - Planned: stepping B testbench run with the bit set and a 16-copy cell
-       at the head (no stall, output 15 idle, 15 copies).
+     - Stepping B ``multicast`` run with the bit set and a lone 16-copy cell
+       at the head (no stall, output 15 idle, 15 copies), in the copies that
+       make patches for change 1 and for both changes.
    * - DR-02
      - serious
      - The throughput figures were defined over loads that fill 16 outputs by
@@ -98,8 +99,9 @@ of the flow is marked planned until that stage has run.
        entry for it. In stepping B an invalid entry would discard the
        response and set the flag.
      - Responses and idle outputs load the idle entry, whose valid bit is set.
-     - ``config`` run from random tables. Planned: stepping B testbench run
-       (responses never discarded, flag clear).
+     - ``config`` run from random tables, and the stepping B ``reset`` run
+       (responses never discarded, flag clear) in the copies for change 2
+       and for both changes.
    * - DR-09
      - serious
      - A 160 um spare grid missed all four queue channels (pair pitch
@@ -107,7 +109,9 @@ of the flow is marked planned until that stage has run.
        centre of a grid square was 113 um plus the cluster's spread from each
        type.
      - A 140 um pitch (99 um to the square centre, 21 um left for the
-       cluster) and clusters along every macro channel.
+       cluster) and clusters along every macro channel. Later replaced by a
+       staggered grid at a 184 um pitch with gaps covered greedily, which
+       reaches every row and pin (specification, Spare cells).
      - Spare coverage script on the routed design (farthest cell 103.3 um,
        run 17), seen to fail with spares removed (``runs/own-checks.rst``).
    * - DR-10

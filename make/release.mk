@@ -1,6 +1,7 @@
 # stepping B sign-off and the release steps that follow stepping A's in make signoff
 
 B_STEPPINGS := both change2
+B_BENCH ?= build/bbench
 both_config := signoff/copynet_b.toml
 change2_config := signoff/copynet_b_change2.toml
 
@@ -16,7 +17,8 @@ release-b:
 	done; exit $$status
 
 # the whole sign-off of a stepping B database, one at a time
-$(addprefix signoff-b-,$(B_STEPPINGS)): signoff-b-%: $(ECO_BUILD)/%/flow/final.gds $(ECO_BUILD)/%/synth/copynet.v
+$(addprefix signoff-b-,$(B_STEPPINGS)): signoff-b-%: $(ECO_BUILD)/%/flow/final.gds $(ECO_BUILD)/%/synth/copynet.v \
+	$(B_BENCH)/%/model.log
 	signoff run $($*_config) --out $(ECO_BUILD)/$*/signoff $(SIGNOFF_ARGS) > $(ECO_BUILD)/$*/signoff.log 2>&1; \
 		status=$$?; tail -3 $(ECO_BUILD)/$*/signoff.log; exit $$status
 
