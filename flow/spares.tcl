@@ -66,8 +66,19 @@ foreach inst [$block getInsts] {
     if {$in_row} { lappend logic [list $x $y [$inst getName]] }
 }
 
-# Port buffers and hold buffers come later, next to the pins, so each pin counts as a
-# cell at the core's edge.
+# The clock tree and repair place cells later, anywhere in the rows and next to the
+# pins, so every point of the rows on the candidates' grid and each pin count too.
+for {set x [expr {$core_x + $candidate_step / 2}]} {$x < $core_x + $core_w} {set x [expr {$x + $candidate_step}]} {
+    for {set y [expr {$core_y + $candidate_step / 2}]} {$y < $core_y + $core_h} {set y [expr {$y + $candidate_step}]} {
+        foreach row $rows {
+            lassign $row x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y < $y1} {
+                lappend logic [list $x $y row]
+                break
+            }
+        }
+    }
+}
 foreach term [$block getBTerms] {
     if {[$term getSigType] ni {SIGNAL CLOCK}} continue
     foreach pin [$term getBPins] {

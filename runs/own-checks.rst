@@ -59,3 +59,6 @@ failed there. The bad inputs were copies in the build folder, never committed.
      - ``both outputs: 0 registers match *u_running_adder.run_count[*]*``
        and ``no register matches the both-output pattern``, the stage
        stopped
+   * - spare share (``scripts/check_spares.py``)
+     - the routed DEF of run 18, whose square grid took 186 clusters
+     - ``FAIL spare area: 3.03% ... band 1.5 to 2.5%``

@@ -7,11 +7,10 @@ import sys
 
 REACH_UM = 120.0
 
-# The share follows from the reach rather than from a setting, and one cluster for
-# every 140 um square comes to 2 to 3% of the standard-cell area on this die. Half to
-# twice the planned 2% is accepted. Below that band the grid has lost clusters, and
-# above it the spares take over twice the area that the floorplan set aside for them.
-SHARE_BAND_PCT = (1.0, 4.0)
+# The specification asks for about 2% of the standard-cell area. A quarter either
+# side is accepted. Below that band clusters are missing, and above it the cover
+# has more clusters than the staggered grid needs.
+SHARE_BAND_PCT = (1.5, 2.5)
 
 SPARE_TYPES = {
     "inverter": "sg13g2_inv_*",
@@ -177,7 +176,7 @@ def main():
     low, high = SHARE_BAND_PCT
     report("spare area", low <= share <= high,
            f"{share:.2f}% ({spare_area:.0f} of {cell_area:.0f} um2 of standard cells, {len(spares)} cells, "
-           f"band {low:.0f} to {high:.0f}%)")
+           f"band {low:.1f} to {high:.1f}%)")
 
     # connectivity
     terms = {}
