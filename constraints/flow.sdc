@@ -58,9 +58,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # room for stepping B
 # The reserved-output change puts a decrement of spare gates between these registers
-# and their loads, and a metal-only change can neither resize nor buffer. Layout holds
-# their paths 1.0 ns inside the clock so that the change still meets it. Sign-off's
-# constraints time them against the clock alone.
+# and their loads, and a metal-only change can neither resize nor buffer. Its three
+# spare gates and their wires took 2.4 ns on the routed database, so layout holds
+# these paths 2.0 ns inside the clock. Sign-off's constraints time them against the
+# clock alone.
 set reserve_registers [get_cells {u_running_adder.run_count* u_running_adder.run_total* \
     u_running_adder.reserve_out15* u_running_adder.prefix?0??0?*}]
-set_max_delay [expr {$core_period - 0.26 - 1.0}] -from $reserve_registers
+set_max_delay [expr {$core_period - 0.26 - 2.0}] -from $reserve_registers

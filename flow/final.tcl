@@ -25,11 +25,13 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
-# room for the stepping B changes, which can neither resize nor buffer
+# room for the stepping B changes, which can neither resize nor buffer; change 1's
+# paths are timed against the layout's reserve for it
 foreach {label direction patterns} $eco_paths {
     set cells [get_cells $patterns]
     if {![llength $cells]} { error "no cell matches $patterns" }
-    set ends [find_timing_paths -path_delay max -corner slow -$direction $cells -group_path_count 1]
+    set ends [find_timing_paths -path_delay max -corner slow -$direction $cells -group_path_count 1 \
+        {*}[expr {$direction eq "from" ? [list -to [all_registers -data_pins]] : ""}]]
     if {![llength $ends]} { error "no timed path $direction $patterns" }
     puts [format "room for %s: %d registers, worst setup slack %.3f ns" $label [llength $cells] \
         [get_property [lindex $ends 0] slack]]
