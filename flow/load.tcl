@@ -24,6 +24,14 @@ proc kit_file {kind library name} {
     return $kit_root/$library/$kind/$name
 }
 
+# The platform's copy of the queue SRAM's Liberty writes the output pins' load limit as
+# a quoted string, which the layout tool does not take, so repair never saw it. The
+# PDK's copy differs in that line alone.
+proc macro_liberty {macro views} {
+    global kit_root
+    return $kit_root/sg13g2_sram/lib/${macro}_$views.lib
+}
+
 # one corner for placement, several by name once the clock tree stands
 proc read_kit {{corner_names {}}} {
     global stdcell_corner macro_corner queue_macro table_macro corners
@@ -35,7 +43,7 @@ proc read_kit {{corner_names {}}} {
     if {![llength $corner_names]} {
         read_liberty [kit_file lib sg13g2_stdcell sg13g2_stdcell_$stdcell_corner.lib]
         foreach macro [list $queue_macro $table_macro] {
-            read_liberty [kit_file lib sg13g2_sram ${macro}_$macro_corner.lib]
+            read_liberty [macro_liberty $macro $macro_corner]
         }
         return
     }
@@ -44,7 +52,7 @@ proc read_kit {{corner_names {}}} {
         lassign [dict get $corners $corner] cell_views macro_views
         read_liberty -corner $corner [kit_file lib sg13g2_stdcell sg13g2_stdcell_$cell_views.lib]
         foreach macro [list $queue_macro $table_macro] {
-            read_liberty -corner $corner [kit_file lib sg13g2_sram ${macro}_$macro_views.lib]
+            read_liberty -corner $corner [macro_liberty $macro $macro_views]
         }
     }
 }
