@@ -45,7 +45,7 @@ rtl          pass    7       9 of 40,966 compare points by 20,000 random cycles
 lvs          pass    11      178,482 instances, 69,228 nets, 617 ports
 drc          pass    3       590 rules, 0 markers
 goals        pass    2
-lock         n/a             no shared lock to compare
+lock         n/a             a clean copy has no locked copy to compare
 rebuilt      n/a             no rebuilt view listed
 frozen       n/a             the configuration freezes nothing
 levels       n/a             no hardened block among the macros
