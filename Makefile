@@ -41,8 +41,8 @@ FINAL_DEF := $(FINAL:.odb=.def)
 FINAL_GDS := $(FINAL:.odb=.gds)
 
 .PHONY: synth floorplan scan-swap pdn global-place spares scan-stitch detail-place \
-	clock-tree repair global-route detail-route final gds signoff signoff-timing picture-routed \
-	timing layout-ci check-placement equiv early picture check-model function-checks ci clean-flow
+	clock-tree repair global-route detail-route final gds signoff signoff-timing \
+	timing layout-ci check-placement equiv early check-model function-checks ci clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -140,13 +140,6 @@ signoff-timing:
 	signoff run signoff/copynet.toml --only slack,electrical --out $(FLOW)/signoff-timing \
 		> $(FLOW)/signoff-timing.log 2>&1; status=$$?; tail -3 $(FLOW)/signoff-timing.log; exit $$status
 
-# picture of the routed design for the README
-picture-routed: $(FINAL)
-	mkdir -p doc
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=360 PICTURE_WIRES=1 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture_routed.log 2>&1
-	test -s doc/layout.png
-
 # setup and hold at the slow corner in functional mode, clocks ideal
 timing: $(DETAIL_PLACE)
 	STAGE_IN=$< REPORT_SDC=constraints/func.sdc \
@@ -175,13 +168,6 @@ equiv: $(DETAIL_PLACE)
 
 early: $(DETAIL_PLACE)
 	signoff run signoff/copynet.toml --early $(PLACED_DEF)
-
-# picture of the placed design for the README
-picture: $(DETAIL_PLACE)
-	mkdir -p doc
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath doc/layout_placed.png) PICTURE_WIDTH=360 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
-	test -s doc/layout_placed.png
 
 # model self-checks, and sign-off's lock, design, testbench, coverage and mutants
 check-model:
