@@ -251,17 +251,20 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
      - The outline was sized with spare cells at 2% of the standard-cell area
        while the 120 um reach needs 3.2%, which leaves the utilization at
        about 47.9% instead of 47%.
-     - The floorplan plans the spare share as measured (3.2%), and the
-       specification records that the reach, not the share, binds.
-     - Floorplan report: 47.4% with the spares planned at 3.3% (run 17).
+     - The outline was frozen with the spares planned at 3.3%. The staggered
+       grid of the specification (Spare cells) now reaches every cell at
+       2.18%, so the outline keeps about 1% of the cell area in hand.
+     - Floorplan report: 47.4% with the spares planned at 3.3%; spare check:
+       2.18% in 131 clusters (run 23).
    * - DR-23
      - minor
      - A 140 um grid with channel clusters alone leaves cells beside the outer
        edges of the queue column up to 136 um from a cluster.
-     - After global placement the flow adds clusters at the placed cell
-       farthest from every cluster until all are within reach.
-     - Spare coverage script (farthest cell 103 um from an XOR2, seen to fail
-       with four XOR2 removed).
+     - Clusters stand on a staggered grid at a pitch of r √3, and a greedy
+       cover adds clusters until every placed cell, every row point on a
+       20 um grid and every signal pin is within reach.
+     - Spare check: farthest cell 111.9 um from a NAND2B (run 23), seen to
+       fail at a 3.03% share against its 1.5 to 2.5% band.
    * - DR-24
      - minor
      - The interface gave a default window of 16 while the block is built at
