@@ -62,6 +62,16 @@ define simulate_check
 		else echo "$(2) $(basename $(notdir $(1))) FAIL, see $(3)"; exit 1; fi
 endef
 
+# the same with the design's registers and memories started from random values in
+# two states, so that registers without reset hold a value and not X; $(1) to $(4) as above
+define simulate_random_check
+	$(SIMULATOR) sim -D FUNCTIONAL -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify \
+		--two-state=random:1 --two-state-module $(TOP) > $(3) 2>&1; status=$$?; \
+		grep -v -E '^[^ ]*: warning:' $(3) | tail -25; \
+		if [ $$status -eq 0 ] && grep -q -x '$(4)' $(3); then echo "$(2) $(basename $(notdir $(1))) PASS"; \
+		else echo "$(2) $(basename $(notdir $(1))) FAIL, see $(3)"; exit 1; fi
+endef
+
 # a pairing that must not prove equal: passes only on the checker's verdict of unequal
 # (exit 1), so that a crash or no answer (exit 2 and up) still fails; $(1) job folder
 define refute_equivalence
