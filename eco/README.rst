@@ -21,14 +21,14 @@ patches are independent and also apply together.
      - A data copy whose table entry is invalid is marked for discard and sets
        ``STATUS[0]``
 
-The gate counts below are made on the stepping A netlist that the flow writes
-after detailed placement, with ``ADMIT_WINDOW`` at 8 (61,537 instances, spare
-cells, scan flip-flops, scan chains and placement repair buffers included).
-Instance and net names in it change from run to run, so the names given below
-hold for this netlist only. The ECO scripts in ``flow/eco/`` find each tap by
-register name and function and make the changes on the routed database, where
-change 1 takes four gates more than its hand list, for timing (see ECO
-scripts).
+The hand gate counts below were made on a stepping A netlist that the flow
+wrote after detailed placement before the closure of run 23, with
+``ADMIT_WINDOW`` at 8 (61,537 instances, spare cells, scan flip-flops, scan
+chains and placement repair buffers included). Instance and net names change
+from run to run, so the names given below hold for that netlist only. The ECO
+scripts in ``flow/eco/`` find each tap by register name and function and make
+the changes on the routed database, where change 1 takes four gates more than
+its hand list, for timing (see ECO scripts).
 
 Change 1: output 15 reserved
 ----------------------------
@@ -135,15 +135,16 @@ their polarity:
      - Q_N
 
 The loads of this kind that sit directly on Q stay there, so the scan chain is
-unchanged.
+unchanged. On the final stepping A database the script returns 2, 3, 3, 3 and
+1 loads of count bits 0 to 4 to the register (run 24).
 
 The hand list of 15 gates formed the borrows in a chain behind the cut, seven
-gate levels from ``reserve_out15`` to bit 4. On the routed database that path
-missed setup by 0.528 ns (run 21). The list that the ECO script builds forms
-the terms for the bits below each borrow from the count alone, so the late cut
-passes one gate ahead of each bit, and a second O21AI halves the load of the
-cut. A borrow into bit 4 finds the count at 16, so bit 4 is the count bit ANDed
-with no borrow and needs no XOR.
+gate levels from ``reserve_out15`` to bit 4. On the routed database of run 16
+that path missed setup by 0.528 ns (run 21). The list that the ECO script
+builds forms the terms for the bits below each borrow from the count alone, so
+the late cut passes one gate ahead of each bit, and a second O21AI halves the
+load of the cut. A borrow into bit 4 finds the count at 16, so bit 4 is the
+count bit ANDed with no borrow and needs no XOR.
 
 .. list-table:: Change 1, gate list of the ECO script (19 gates)
    :header-rows: 1
@@ -258,14 +259,15 @@ Nets and pins tapped in the placed netlist:
 
 Change 2 makes 33 pin connections, the 16 Q_N pins included.
 
-The capture flip-flops of table bit 31 have no inverted output in this
-netlist. They are on the scan swap's list of both-output registers, but the
-pattern there (``*u_table.entry?31?*``) does not match the names in the
-database, whose brackets are escaped (``entry\[31\]``), so they stay
+The capture flip-flops of table bit 31 had no inverted output in that
+netlist. They were on the scan swap's list of both-output registers, but the
+pattern there (``*u_table.entry?31?*``) did not match the names in the
+database, whose brackets are escaped (``entry\[31\]``), so they stayed
 sg13g2_sdfrbpq_1. Synthesis placed one inverter on each of them for the
-translators' valid logic, and the count of 23 uses those inverters. In the
-routed database of run 21 they are both-output twins, and the ECO script takes
-their Q_N, with the same count.
+translators' valid logic, and the count of 23 uses those inverters. The scan
+swap now matches the unescaped names, so in the final stepping A database they
+are both-output twins (sg13g2_sdfrbp), and the ECO script takes their Q_N, with
+the same count.
 
 .. list-table:: Change 2, gate list (23 gates), as the ECO script builds it
    :header-rows: 1
@@ -328,9 +330,9 @@ equivalence checker.
      - 26
      - 30
 
-The ECO scripts on the routed database of run 21 count 19 gates for change 1
-(four more than the hand list, spent on timing) and 23 for change 2. Each
-script fails if its count exceeds 30.
+The ECO scripts on the final stepping A database count 19 gates for change 1
+(four more than the hand list, spent on timing) and 23 for change 2 (run 24).
+Each script fails if its count exceeds 30.
 
 The synthesized delta of change 1 sees the count in one polarity only. Both
 tools spend an inverter on count bit 4 that Q_N gives for free (18 with it),
@@ -362,7 +364,7 @@ for not ``full``, one gate more. A pin that also reaches other registers stops
 the script.
 
 Change 2 takes Q_N of the capture flip-flops of table bit 31 where they have
-it, as in the routed database of run 21. Without it the script spends four
+it, as in the final stepping A database. Without it the script spends four
 spare inverters, 27 gates in all.
 
 Spare cells needed
@@ -377,8 +379,10 @@ Spare cells needed
      - Where
    * - 1
      - XOR2 4, NAND2B 3, NOR2 3, AND2 2, NAND2 2, O21AI 2, OR2 2, A21OI 1
-     - near the running adder's count registers. With one cell of each type
-       per cluster, they come from five clusters (run 21).
+     - near the running adder's count registers. The clusters within 150 um
+       of the run count carry the whole list. In run 24, 18 gates come from
+       one such cluster and ``active`` from a cluster about 100 um from the
+       ``out_active[15]`` update.
    * - 2
      - A21O 16
      - one within reach of each translator's output register (east edge).
@@ -391,10 +395,9 @@ Spare cells needed
 Hooks
 -----
 
-The count flip-flops and the translators' valid bits have both outputs in the
-placed netlist, as change 1 and change 2 need. The capture flip-flops of table
-bit 31 do not, for the reason given under change 2, but they do in the routed
-database of run 21. The specification places
+The count flip-flops, the translators' valid bits and the capture flip-flops
+of table bit 31 have both outputs in the final stepping A database, as change
+1 and change 2 need (5, 16 and 4 registers, run 23). The specification places
 the flag in a spare flip-flop. The kept ``status_flag`` register serves better
 and should be named there instead.
 
@@ -525,7 +528,8 @@ Each gate takes the free spare of its type with the least Manhattan wire to
 its fixed pins and to the other new gates, the gates with most fixed pins
 first, and moves and swaps between spares of a type then shorten the wire. A
 net already at the fanout limit of 8 lends a buffer of its tree to the new
-load.
+load. Where the net and every buffer of its tree are at the limit, the load
+goes on the net itself and the stage prints a warning.
 
 The nets that gained or lost a pin lose their wires, and the incremental
 global route and the detailed router route them on Metal2 to TopMetal1. No
@@ -533,8 +537,10 @@ cell is added, removed, moved or resized, fill cells stay where they are, and
 the clock tree keeps its cells. The stage fails if a change takes more than 30
 gates, or if antenna violations, router violations or wiring faults (opens and
 dead ends) remain. It then writes the database, DEF and netlist, extracts the
-layout and reports setup and hold at both corners, the clock tree, and the
-worst slack through every new gate.
+layout at each corner's capacitance as the flow's final report does, and
+reports setup and hold at both corners, the clock tree, the worst slack through
+every new gate and the nets over a slew, load or fanout limit. These reports do
+not stop the stage.
 
 .. list-table::
    :header-rows: 1
@@ -571,9 +577,10 @@ A's.
 Spares used
 ~~~~~~~~~~~
 
-Run 21, on the stepping A database of run 16 with the tables in line. Change 1
-takes the same spares alone and behind change 2. The farthest pin is the
-Manhattan distance from the spare to the farthest pin that it connects.
+Run 24, on the final stepping A database of run 23. Change 1 takes the same
+spares alone and behind change 2. The farthest pin is the Manhattan distance
+from the spare to the farthest pin that it connects. The names differ from
+those of run 21, because run 23 laid the clusters out again.
 
 .. list-table:: Change 1
    :header-rows: 1
@@ -584,101 +591,101 @@ Manhattan distance from the spare to the farthest pin that it connects.
      - Gate
      - Place (um)
      - Farthest pin (um)
-   * - ``spare_128_and2``
+   * - ``spare_89_and2_1``
      - AND2
      - ``full``
-     - 1411.9, 1668.9
-     - 260.0
-   * - ``spare_128_nand2``
+     - 1387.4, 1759.6
+     - 331.3
+   * - ``spare_89_nand2``
      - NAND2
      - ``high``
-     - 1406.9, 1665.1
-     - 155.9
-   * - ``spare_129_nand2``
+     - 1384.8, 1744.5
+     - 32.5
+   * - ``spare_89_nand2_1``
      - NAND2
      - ``low``
-     - 1408.8, 1797.4
-     - 145.5
-   * - ``spare_129_o21ai``
+     - 1390.6, 1759.6
+     - 21.2
+   * - ``spare_89_o21ai``
      - O21AI
      - ``ncut``
-     - 1423.0, 1805.0
-     - 155.9
-   * - ``spare_128_o21ai``
+     - 1376.9, 1752.0
+     - 21.2
+   * - ``spare_89_o21ai_1``
      - O21AI
      - ``ncut_upper``
-     - 1422.0, 1665.1
-     - 145.5
-   * - ``spare_112_xor2``
+     - 1393.2, 1759.6
+     - 26.3
+   * - ``spare_89_xor2``
      - XOR2
      - ``bit0``
-     - 1267.7, 1805.0
-     - 227.9
-   * - ``spare_129_nor2``
+     - 1383.4, 1752.0
+     - 24.5
+   * - ``spare_89_nor2_1``
      - NOR2
      - ``borrow1``
-     - 1410.7, 1797.4
-     - 121.7
-   * - ``spare_129_xor2``
+     - 1382.4, 1759.6
+     - 20.1
+   * - ``spare_89_xor2_3``
      - XOR2
      - ``bit1``
-     - 1399.7, 1805.0
-     - 166.0
-   * - ``spare_128_nor2``
+     - 1398.7, 1755.8
+     - 31.0
+   * - ``spare_89_nor2_2``
      - NOR2
      - ``clear2``
-     - 1408.8, 1665.1
-     - 141.2
-   * - ``spare_129_nand2b``
+     - 1384.3, 1759.6
+     - 24.5
+   * - ``spare_89_nand2b_1``
      - NAND2B
      - ``borrow2_n``
-     - 1417.7, 1797.4
-     - 145.6
-   * - ``spare_128_xor2``
+     - 1375.4, 1759.6
+     - 21.8
+   * - ``spare_89_xor2_2``
      - XOR2
      - ``bit2``
-     - 1396.8, 1672.7
-     - 145.6
-   * - ``spare_128_nand2b``
+     - 1393.4, 1755.8
+     - 21.8
+   * - ``spare_89_nand2b``
      - NAND2B
      - ``below3``
-     - 1417.2, 1665.1
-     - 144.2
-   * - ``spare_128_or2``
+     - 1397.5, 1748.2
+     - 24.5
+   * - ``spare_89_or2``
      - OR2
      - ``borrow3_n``
-     - 1414.8, 1665.1
-     - 155.6
-   * - ``spare_111_xor2``
+     - 1395.1, 1748.2
+     - 13.3
+   * - ``spare_89_xor2_1``
      - XOR2
      - ``bit3``
-     - 1266.7, 1672.7
-     - 155.6
-   * - ``spare_111_nor2``
+     - 1387.2, 1752.0
+     - 26.7
+   * - ``spare_89_nor2``
      - NOR2
      - ``clear4``
-     - 1276.8, 1668.9
-     - 144.2
-   * - ``spare_111_nand2b``
+     - 1386.7, 1744.5
+     - 21.6
+   * - ``spare_89_nand2b_2``
      - NAND2B
      - ``borrow4_n``
-     - 1283.8, 1668.9
-     - 142.0
-   * - ``spare_111_and2``
+     - 1380.2, 1759.6
+     - 26.2
+   * - ``spare_89_and2``
      - AND2
      - ``bit4``
-     - 1279.0, 1668.9
-     - 94.4
-   * - ``spare_128_a21oi``
+     - 1391.3, 1744.5
+     - 37.0
+   * - ``spare_89_a21oi``
      - A21OI
      - ``end``
-     - 1419.6, 1665.1
-     - 373.6
-   * - ``spare_127_or2``
+     - 1374.5, 1752.0
+     - 471.9
+   * - ``spare_72_or2``
      - OR2
      - ``active``
-     - 1415.3, 1536.6
-     - 180.4
+     - 1393.7, 1434.5
+     - 331.3
 
 .. list-table:: Change 2
    :header-rows: 1
@@ -689,135 +696,147 @@ Manhattan distance from the spare to the farthest pin that it connects.
      - Gate
      - Place (um)
      - Farthest pin (um)
-   * - ``spare_130_a21o_2``
+   * - ``spare_95_a21o_1``
      - A21O
      - ``discard0``
-     - 1417.7, 1937.2
-     - 233.3
-   * - ``spare_148_a21o_2``
+     - 1468.6, 1922.1
+     - 201.9
+   * - ``spare_104_a21o``
      - A21O
      - ``discard1``
-     - 1555.4, 2073.3
-     - 290.8
-   * - ``spare_147_a21o_2``
+     - 1575.1, 2073.3
+     - 295.8
+   * - ``spare_120_a21o_2``
      - A21O
      - ``discard2``
-     - 1552.6, 1937.2
-     - 136.4
-   * - ``spare_146_a21o_2``
+     - 1575.1, 1941.0
+     - 197.0
+   * - ``spare_90_a21o``
      - A21O
      - ``discard3``
-     - 1555.0, 1805.0
-     - 89.9
-   * - ``spare_145_a21o_2``
+     - 1577.5, 1755.8
+     - 121.4
+   * - ``spare_114_a21o_2``
      - A21O
      - ``discard4``
-     - 1552.1, 1676.4
-     - 159.2
-   * - ``spare_144_a21o_2``
+     - 1573.7, 1600.8
+     - 111.3
+   * - ``spare_114_a21o``
      - A21O
      - ``discard5``
-     - 1552.6, 1540.3
-     - 80.4
-   * - ``spare_143_a21o_2``
+     - 1587.1, 1597.0
+     - 140.2
+   * - ``spare_73_a21o``
      - A21O
      - ``discard6``
-     - 1551.1, 1408.0
-     - 201.2
-   * - ``spare_142_a21o_2``
+     - 1577.5, 1434.5
+     - 202.6
+   * - ``spare_121_a21o_1``
      - A21O
      - ``discard7``
-     - 1551.6, 1275.8
-     - 351.1
-   * - ``spare_138_a21o``
+     - 1568.9, 1241.7
+     - 414.0
+   * - ``spare_118_a21o_1``
      - A21O
      - ``discard8``
-     - 1543.0, 742.8
-     - 278.7
-   * - ``spare_137_a21o_2``
+     - 1573.2, 678.5
+     - 234.4
+   * - ``spare_118_a21o``
      - A21O
      - ``discard9``
-     - 1551.6, 610.5
-     - 207.4
-   * - ``spare_136_a21o_2``
+     - 1585.7, 674.7
+     - 220.0
+   * - ``spare_31_a21o_1``
      - A21O
      - ``discard10``
-     - 1554.0, 478.2
-     - 135.6
-   * - ``spare_135_a21o_2``
+     - 1563.1, 485.7
+     - 172.0
+   * - ``spare_117_a21o_2``
      - A21O
      - ``discard11``
-     - 1549.2, 349.6
-     - 270.9
-   * - ``spare_134_a21o``
+     - 1574.6, 342.1
+     - 307.0
+   * - ``spare_117_a21o_1``
      - A21O
      - ``discard12``
-     - 1543.4, 213.6
-     - 204.5
-   * - ``spare_134_a21o_1``
+     - 1572.2, 338.3
+     - 167.8
+   * - ``spare_17_a21o_1``
      - A21O
      - ``discard13``
-     - 1546.8, 213.6
-     - 119.4
-   * - ``spare_134_a21o_2``
+     - 1560.7, 172.0
+     - 139.1
+   * - ``spare_17_a21o``
      - A21O
      - ``discard14``
-     - 1550.2, 213.6
-     - 144.3
-   * - ``spare_116_a21o_2``
+     - 1576.6, 168.2
+     - 130.0
+   * - ``spare_16_a21o``
      - A21O
      - ``discard15``
-     - 1417.7, 81.3
-     - 172.1
-   * - ``spare_109_and2``
+     - 1394.2, 164.4
+     - 247.5
+   * - ``spare_57_and2``
      - AND2
      - ``set3``
-     - 1279.4, 1404.3
-     - 990.1
-   * - ``spare_109_a21o``
+     - 1227.1, 1109.4
+     - 744.3
+   * - ``spare_57_a21o``
      - A21O
      - ``set2``
-     - 1278.0, 1408.0
-     - 1410.6
-   * - ``spare_110_a21o``
+     - 1228.6, 1120.8
+     - 1071.2
+   * - ``spare_81_a21o``
      - A21O
      - ``set1``
-     - 1279.9, 1540.3
-     - 323.2
-   * - ``spare_185_a21o``
+     - 1306.3, 1589.5
+     - 546.5
+   * - ``spare_80_a21o``
      - A21O
      - ``set0``
-     - 1188.7, 1612.2
-     - 574.0
-   * - ``spare_79_a21o``
+     - 1119.1, 1597.0
+     - 519.4
+   * - ``spare_65_a21o``
      - A21O
      - ``window``
-     - 876.2, 1275.8
-     - 644.6
-   * - ``spare_185_and2``
+     - 937.7, 1279.5
+     - 492.3
+   * - ``spare_80_and2``
      - AND2
      - ``invalid``
-     - 1188.2, 1608.4
-     - 644.6
-   * - ``spare_111_a21o``
+     - 1116.2, 1593.3
+     - 492.3
+   * - ``spare_89_a21o_1``
      - A21O
      - ``flag``
-     - 1277.0, 1672.7
-     - 752.7
+     - 1373.0, 1755.8
+     - 934.1
 
 The flag chain spans the die, because the four table captures and the slot
-counter lie far apart. Its pins are registers with a whole cycle to spare, and
-no net of it breaks a slew, load or fanout limit (run 21).
+counter lie far apart, and its longest link (``set2``) reaches 1,071 um. Its
+paths end at registers and keep 4.149 ns of setup. No net of either change
+breaks a slew or load limit, but change 2 breaks one fanout limit (run 24).
+The register ``u_ingress.slot_cycle[2]`` and every buffer of its tree already
+drove 8 loads, the limit, so the script put the input of ``window`` on the
+register itself, which now drives 9::
+
+    warning: u_ingress.slot_cycle\[2\] and its buffers are all at the fanout limit
+
+The same violation stands in the database of both changes. Sign-off's
+electrical check holds fanout to the Liberty limit, so this load must move
+before stepping B can pass it. The stage reports the violation but does not
+stop on it.
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By the flow's own extraction with the rules of the platform and the
-functional mode's constraints, in run 21. The layout's merged constraints hold
-the paths of change 1 a margin inside the clock for stepping A, which stepping
-B need not keep, so the ECO stages are timed as sign-off times the functional
-mode. The endpoints are the registers that the changes feed, each with its
-worst slack.
+The stepping B figures are the ECO stages' reports of run 24, timed by the
+functional mode's constraints as sign-off times that mode. The layout's merged
+constraints hold the paths of change 1 a margin inside the clock for stepping
+A, which stepping B need not keep. The stepping A figures are those of the
+flow's final report, timed by the merged constraints. The slack through a gate
+is the worst of every path through its output, named here by the register that
+the path ends at.
 
 .. list-table::
    :header-rows: 1
@@ -829,62 +848,95 @@ worst slack.
      - Change 2
      - Both
    * - setup, slow, worst
-     - 1.081
-     - 0.876
-     - 1.081
-     - 0.881
+     - 0.942
+     - 0.942
+     - 0.942
+     - 0.942
+   * - setup, fast, worst
+     - 2.589
+     - 2.589
+     - 2.589
+     - 2.589
+   * - hold, slow, worst
+     - 0.362
+     - 0.362
+     - 0.362
+     - 0.362
    * - hold, fast, worst
-     - 0.130
-     - 0.130
-     - 0.130
-     - 0.126
-   * - ``cells_admitted``, setup
-     - 2.551
-     - 0.950
-     - 2.550
-     - 0.953
-   * - ``out_active[15]``, setup
-     - 3.262
-     - 0.876
-     - 3.265
-     - 0.881
-   * - ``run_end[0]``, setup
-     - 4.470
-     - 2.661
-     - 4.470
-     - 2.663
-   * - ``status_flag``, setup
-     - 7.481
-     - 7.481
-     - 4.382
-     - 4.381
-   * - ``out_data[14]``, setup, worst of 16
-     - 4.222
-     - 4.220
-     - 3.629
-     - 3.627
-   * - skew at the slow corner
-     - 0.253
-     - 0.253
-     - 0.253
-     - 0.253
+     - 0.124
+     - 0.124
+     - 0.124
+     - 0.124
+   * - setup through ``full`` to ``bit4``, worst
+       (``cells_admitted[30]``)
+     - n/a
+     - 1.855
+     - n/a
+     - 1.854
+   * - setup through ``active`` (``out_active[15]``)
+     - n/a
+     - 2.209
+     - n/a
+     - 2.208
+   * - setup through ``end`` (``run_end[0]``)
+     - n/a
+     - 4.914
+     - n/a
+     - 4.912
+   * - setup through ``set3`` to ``flag``, worst
+       (``status_flag``)
+     - n/a
+     - n/a
+     - 4.149
+     - not reported
+   * - setup through ``discard[o]``, worst of 16
+       (``out_data[14]``)
+     - n/a
+     - n/a
+     - 2.852
+     - not reported
+   * - hold through the new gates, worst
+     - n/a
+     - 0.329
+     - 0.235
+     - 0.326 (change 1)
+   * - insertion delay, slow
+     - 2.510
+     - 2.510
+     - 2.511
+     - 2.511
+   * - skew, slow
+     - 0.251
+     - 0.251
+     - 0.251
+     - 0.251
 
-Change 1 becomes the worst path of the block. It runs from
-``reserve_out15`` through ``full``, ``ncut_upper``, ``borrow3_n`` and ``bit3``
-into the tree of count bit 3 and on through the owner decode to
-``out_active[15]``, and the adder of ``cells_admitted`` is 0.07 ns behind it.
-The worst hold of both changes (``scan_out[7]``) lost 4 ps to a rerouted
-neighbour. Sign-off read stepping A's worst path 0.46 ns worse than this
-extraction does (run 16), so the margin of change 1 at sign-off is smaller than
-the table shows. Stepping A can keep margin on these paths, since stepping B
-cannot resize or buffer.
+The stage of both changes runs change 1 on the database of change 2 and
+reports the gates of change 1 alone, so the slack through the gates of change
+2 in that database was not reported.
+
+Neither change moves the worst setup or hold slack or the skew of the block,
+and the insertion delay moves by 1 ps at most. The worst path of change 1 runs
+from ``reserve_out15`` through ``full``, ``ncut``, ``borrow1`` and ``bit1``
+into the tree of ``run_cells[1]`` and on through the adder to
+``cells_admitted[30]``. The worst hold through a new gate is that of
+``discard5`` into ``out_data[14]`` of translator 5.
+
+The reports scale the capacitance to sign-off's slow and fast corners (run 23).
+On stepping A the final report reads the worst setup slack 0.077 ns below
+sign-off (0.942 against 1.019 ns), where the nominal extraction of run 18 had
+read it 0.538 ns above. No sign-off timing of the stepping B layouts of run 24
+is recorded here. Stepping A holds the paths of change 1 2.0 ns inside the
+clock in layout, since stepping B cannot resize or buffer.
 
 Equivalence
 ~~~~~~~~~~~
 
 Each routed netlist was proved equal to its patched RTL, the placed netlist's
 way, with ``scan_en`` and ``test_mode`` held at 0 and ``scan_out`` taken off
-both sides (run 21).
+both sides (``make eco-equiv``, run 24, as in run 21). Only the 111,271 fill
+cells of each routed netlist were left out of the comparison. The wrong pairing
+first differs at ``out_data[14]``, the discard bit of change 2.
 
 .. list-table::
    :header-rows: 1
@@ -941,6 +993,24 @@ What was run
        clock tree, placement, base layers, pins, pin order and outline, from a
        trial copy of the configuration (run 21)
      - pass, no cell added, removed, moved or resized, 167 nets rerouted
+   * - ECO stages on the final stepping A database (run 24)
+     - 19 and 23 gates, 45 and 101 nets routed (21 and 58 of them again), no
+       antenna or router violation, no wiring fault, setup and hold met at
+       both corners by the flow's extraction. ``slot_cycle[2]`` drives 9
+       loads against the fanout limit of 8 in change 2 and in both
+   * - ``make eco-equiv`` on the databases of run 24
+     - equal for change 1, change 2 and both, the wrong pairing unequal, 1 min
+       45 s
+   * - ``make compare-layers-both``, stepping A's GDS against that of both
+       changes (run 24)
+     - pass, 34 layers compared. The 10 base layers and Metal1 match, and
+       the metal and via layers from Via1 to TopMetal1 differ. Change 1 and
+       change 2 alone were not compared
+   * - ``make bench-b-netlist B_NETLIST=build/eco/both/flow/final.v
+       B_NETLIST_CHECK=simulate_random_check``, on the netlist of both changes
+       of run 24 with its own cases
+     - 11 of 11 pass, 45,685 cycles with no error, 16 copies per slot in
+       ``workload``, 16 min 17 s
    * - Model and testbench patches with the RTL patches, as ``make`` applies
        them for change 1, change 2 and both
      - no fuzz, with offsets where both changes touch one file
@@ -971,7 +1041,7 @@ What was run
    * - Copy's testbench with its cases removed
      - fails, it cannot open ``tb/../tests/cases/config.stim.hex``
    * - ``bench-b-netlist`` on stepping A's ``build/flow/final.v`` with
-       ``B_SOURCE=.``
+       ``B_SOURCE=.``, before run 23
      - 6 of 11 pass. ``unicast``, ``multicast``, ``config``, ``strobe`` and
        ``gating`` fail on unknown table data in the first copies (0x080X for
        0x0801), because the netlist starts from X and registers without
@@ -984,8 +1054,10 @@ What was run
        change 1, change 2 and both (run 21) with the cases of each copy.
        ``multicast`` and ``reset`` of both fail on stepping A's netlist
 
-The testbench ran on the changed netlists only by hand with a random register
-start, which no recipe in ``tools/`` gives yet, so ``bench-b-netlist`` fails
-from X until ``B_NETLIST_CHECK`` names such a recipe. Sign-off did not time,
-extract or check the changed layouts beyond the two checks above, and their
-layers below Metal1 were not compared with stepping A.
+In four states ``bench-b-netlist`` failed from X on the netlists (run 21). With
+``B_NETLIST_CHECK=simulate_random_check`` the registers and memories of the
+design start from random values in two states, and every case passes on the
+netlist of both changes. That recipe was not run on the netlists of change 1
+and change 2 alone of run 24. The sign-off checks in the table are those of run
+21, on the layouts of run 16. No sign-off result of the stepping B layouts of
+run 24 is recorded here.
