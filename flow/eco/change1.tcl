@@ -167,6 +167,7 @@ if {$inverted} {
 }
 move_pin $owner $active
 
+relieve_full_nets
 report_gates 1
 choose_spares
 connect_spares

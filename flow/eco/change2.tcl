@@ -31,6 +31,7 @@ set holder [find_register u_config.status_flag]
 set flag [eco_gate flag a21o A1 [lindex $cycle 4] A2 $invalid B1 [pin_net $holder Q]]
 move_pin [$holder findITerm D] $flag
 
+relieve_full_nets
 report_gates 2
 choose_spares
 connect_spares

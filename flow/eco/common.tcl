@@ -407,13 +407,15 @@ proc choose_spares {} {
     }
 }
 
-# A net already at the fanout limit lends a buffer of its tree instead.
-proc roomy_net {net} {
+# nets of a net's buffer tree with room for another load
+proc tree_room {net} {
     global fanout_limit
+    set room {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue candidate]
-        if {[llength [loads $candidate]] < $fanout_limit} { return $candidate }
+        set free [expr {$fanout_limit - [llength [loads $candidate]]}]
+        if {$free > 0} { dict set room $candidate $free }
         foreach iterm [loads $candidate] {
             set inst [$iterm getInst]
             if {[passes $inst] eq "buffer" && ![is_register $inst]} {
@@ -421,8 +423,51 @@ proc roomy_net {net} {
             }
         }
     }
-    puts "warning: [$net getName] and its buffers are all at the fanout limit"
-    return $net
+    return $room
+}
+
+# A net already at the fanout limit lends a buffer of its tree instead.
+proc roomy_net {net} {
+    set room [tree_room $net]
+    if {[dict size $room]} { return [lindex [dict keys $room] 0] }
+    error "[$net getName] and its buffers are all at the fanout limit"
+}
+
+# Where a net's tree has too little room for the new loads, a spare buffer takes the
+# load with the most setup slack off the net and drives the new gates as well. That
+# load's path is then one buffer longer, so it is the one with the most time to spare.
+proc relieve_full_nets {} {
+    global eco_gates eco_prefix
+    set wanted {}
+    dict for {name gate} $eco_gates {
+        dict for {pin net} [dict get $gate inputs] {
+            if {![string match $eco_prefix* [$net getName]]} { dict incr wanted $net }
+        }
+    }
+    set relief {}
+    dict for {net count} $wanted {
+        set free [tcl::mathop::+ 0 {*}[dict values [tree_room $net]]]
+        if {$free >= $count} continue
+        set best ""
+        foreach iterm [loads $net] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack]} { set slack 1e30 }
+            if {$best eq "" || $slack > [lindex $best 1]} { set best [list $iterm $slack] }
+        }
+        set buffered [eco_gate relief[dict size $relief] buf A $net]
+        puts [format "relief buffer on %s: room for %d of %d new loads, %s moved behind it (setup slack %.3f ns)" \
+            [$net getName] $free $count [[[lindex $best 0] getInst] getName] [lindex $best 1]]
+        move_pin [lindex $best 0] $buffered
+        dict set relief $net $buffered
+    }
+    dict for {name gate} $eco_gates {
+        dict for {pin net} [dict get $gate inputs] {
+            if {[dict exists $relief $net] && ![string match relief* $name]} {
+                dict set eco_gates $name inputs $pin [dict get $relief $net]
+            }
+        }
+    }
 }
 
 # the chosen spares leave their tie nets for the gates' nets
