@@ -1,0 +1,37 @@
+# proofs that the survivors of the mutant check change no pin
+# Each proof takes minutes to an hour, so they stay out of CI.
+
+MUTANT_PROOFS ?= build/mutants_work/proofs
+MUTANT_PROOF_SECONDS ?= 1200
+MUTANT_BOUND_DEPTH ?= 80
+MUTANT_BOUND_SECONDS ?= 1200
+MUTANT_SURVIVORS := 5 29 96 100 104 109
+MUTANT_CONTROLS := 30 5x 29x
+MUTANT_PROOF_SCRIPTS := $(wildcard scripts/mutant_proofs/*.py) scripts/mutant_proofs/cells.v
+
+prove_mutant = mkdir -p $(MUTANT_PROOFS) && \
+	python3 scripts/mutant_proofs/prove.py $(1) --out $(MUTANT_PROOFS) \
+		--seconds $(MUTANT_PROOF_SECONDS) --depth $(MUTANT_BOUND_DEPTH) --bound-seconds $(MUTANT_BOUND_SECONDS) \
+		--expect $(2) > $(MUTANT_PROOFS)/$(1).log 2>&1; \
+	status=$$?; cat $(MUTANT_PROOFS)/$(1).log; exit $$status
+
+.PHONY: mutant-proofs mutant-proof-controls \
+	$(addprefix mutant-proof-,$(MUTANT_SURVIVORS)) $(addprefix mutant-proof-,$(MUTANT_CONTROLS))
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_SURVIVORS)) mutant-proof-controls
+
+mutant-proof-controls: $(addprefix mutant-proof-,$(MUTANT_CONTROLS))
+
+$(addprefix mutant-proof-,$(MUTANT_SURVIVORS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
+	@$(call prove_mutant,$*,equal)
+
+# Mutant 29 has no inductive proof. A bound of 160 cycles reaches the copies
+# of the fourth slot after the earliest alignment.
+mutant-proof-29: MUTANT_PROOF_SECONDS = 300
+mutant-proof-29: MUTANT_BOUND_DEPTH = 160
+mutant-proof-29: MUTANT_BOUND_SECONDS = 3000
+
+# mutants that change a pin, so their proofs must fail
+$(addprefix mutant-proof-,$(MUTANT_CONTROLS)): MUTANT_PROOF_SECONDS = 300
+$(addprefix mutant-proof-,$(MUTANT_CONTROLS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
+	@$(call prove_mutant,$*,differ)
