@@ -1016,11 +1016,11 @@ What was run
      - pass, 34 layers compared. The 10 base layers and Metal1 match, and
        the metal and via layers from Via1 to TopMetal1 differ. Change 1 and
        change 2 alone were not compared
-   * - ``make bench-b-netlist B_NETLIST=build/eco/both/flow/final.v
-       B_NETLIST_CHECK=simulate_random_check``, on the netlist of both changes
-       of run 24 with its own cases
-     - 11 of 11 pass, 45,685 cycles with no error, 16 copies per slot in
-       ``workload``, 16 min 17 s
+   * - ``make bench-b-netlist B_VARIANT=V B_NETLIST=build/eco/V/flow/final.v``
+       on the routed netlists of both changes and of change 2 alone (run 24),
+       each with its own cases, registers started from random values
+     - 11 of 11 pass on each, 45,685 and 43,829 cycles with no error, 16
+       copies per slot in ``workload``
    * - Model and testbench patches with the RTL patches, as ``make`` applies
        them for change 1, change 2 and both
      - no fuzz, with offsets where both changes touch one file
@@ -1064,10 +1064,9 @@ What was run
        change 1, change 2 and both (run 21) with the cases of each copy.
        ``multicast`` and ``reset`` of both fail on stepping A's netlist
 
-In four states ``bench-b-netlist`` failed from X on the netlists (run 21). With
-``B_NETLIST_CHECK=simulate_random_check`` the registers and memories of the
-design start from random values in two states, and every case passes on the
-netlist of both changes. That recipe was not run on the netlists of change 1
-and change 2 alone of run 24. The sign-off checks in the table are those of run
-21, on the layouts of run 16. No sign-off result of the stepping B layouts of
-run 24 is recorded here.
+In four states ``bench-b-netlist`` failed from X on the netlists (run 21). It
+now starts the registers and memories of the design from random values in two
+states, and every case passes on the routed netlists of both changes and of
+change 2 alone. The recipe was not run on the netlist of change 1 alone. The
+sign-off checks in the table above are those of run 21, on the layouts of run
+16. The sign-off runs of the stepping B layouts are recorded in run 24.
