@@ -99,7 +99,7 @@ starts a layout or ECO run. None of the views is kept in the repository.
        ``VDD`` and ``VSS`` pins
    * - netlist
      - ``copynet.v``
-     - the routed netlist without fill cells (68,065 cells in stepping A)
+     - the routed netlist without fill cells (66,516 cells in stepping A)
    * - netlist with supplies
      - ``copynet_pg.v``
      - the same with the ``VDD`` and ``VSS`` connections of every cell
@@ -210,7 +210,8 @@ late and early clock-to-output, against both clocks.
 The check passes when every port check is found on both sides and each model
 slack lies between 50 ps below and 5 ps above the block's. Each written mode
 must also give the same worst and total negative slack as its source at its
-corner. Run 22 on stepping A compared 2,450 port checks at each corner, and a
+corner. Run 24 compared 2,450 port checks at each corner, with the same
+differences to 0.1 ps on stepping A and on both stepping B databases. A
 negative difference means that the model is pessimistic:
 
 .. list-table::
@@ -223,21 +224,22 @@ negative difference means that the model is pessimistic:
      - Clock-to-output, early (ps)
    * - slow
      - -0.1 to +0.1
-     - 0.0 to -34.6
-     - -39.6 to -42.8
-     - -0.3 to -2.8
+     - -0.6 to +0.1
+     - -7.8 to -4.3
+     - -3.4 to 0.0
    * - typical
      - -0.1 to +0.1
-     - 0.0 to -26.3
-     - -27.5 to -29.9
-     - +0.1 to -1.8
+     - -0.1 to +0.1
+     - -2.0 to -0.9
+     - -1.9 to 0.0
    * - fast
      - -0.1 to +0.1
-     - 0.0 to -16.8
-     - -17.6 to -18.8
-     - 0.0 to -1.1
+     - -0.1 to 0.0
+     - -1.5 to -0.5
+     - -1.2 to 0.0
 
-The models count the late clock latency about 1.5% above the block's. Input
-hold and the late clock-to-output rest on it and are pessimistic by up to
-43 ps, while the early latency agrees to 0.1 ps. The fast model compared with
-the slow block fails the check by up to 5.77 ns.
+In run 22 the models counted the late clock latency about 1.5% above the
+block's, and input hold and the late clock-to-output were pessimistic by up to
+43 ps. In run 24, with each corner's capacitance taken from the kit settings,
+the largest difference is 7.8 ps. The fast model compared with the slow block
+failed the check by up to 5.77 ns (run 22).
