@@ -104,12 +104,12 @@ Not proved or not checked
 Mutant 29 has a bound and no inductive proof. ``bmc3`` reached 98 cycles
 before its limit of 3,000 s. With the slot counter aligned by the earliest
 strobe, the first cells are admitted in the second slot and their copies
-reach the pins from about cycle 60, so the bound passes the header words of the copies of
-two admitting slots, the case in which a lookup of one slot could reach the
-next. An inductive proof needs the
-fact that the broadcast banyan sends no copy to an output that no interval
-covers, and ``pdr`` did not find it in 300 s. The argument in the reference
-model's notes covers every cycle.
+reach the pins from about cycle 60. The bound therefore passes the header
+words of the copies of two admitting slots, which is where a lookup of one
+slot could reach the next. An inductive proof needs the fact that the
+broadcast banyan sends no copy to an output that no interval covers, and
+``pdr`` did not find it in 300 s. The argument in the reference model's notes
+covers every cycle.
 
 The proofs run the block on one clock, so test mode is checked with the core
 clock's timing and not with ``scan_clk`` as a second clock. The SRAM macros are
