@@ -22,16 +22,16 @@ higher in sign-off's SPEF, and weak cells on long nets (a ``sg13g2_buf_1`` on
 163 fF, a ``sg13g2_nand2_1`` on 214 fF with a 2.0 ns edge) turned that into
 0.54 ns.
 
-===========================================================  =========
+=============================================================  =====
 Extraction of run 18's layout, setup slack at the slow corner  ns
-===========================================================  =========
+=============================================================  =====
 flow's final report, nominal capacitance                       1.158
 nominal, vias at the technology LEF's resistance               1.096
 sign-off's SPEF read by the layout tool                        0.619
 capacitance x 1.12, vias as the database holds them            0.605
 capacitance x 1.12, vias at the technology LEF's resistance    0.537
 sign-off                                                       0.620
-===========================================================  =========
+=============================================================  =====
 
 The flow's final report (and the stepping B stages' report) now extracts once,
 writes the SPEF and reads it for each corner with the capacitance scaled by
