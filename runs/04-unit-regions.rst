@@ -8,14 +8,14 @@ most of the die's width. Regions were tried for the running adder (north-west),
 configuration (north-east) and tag array (south-west corner and the band under T2
 and T3).
 
-===============  ==========  ==========  ==============  ===============
-run              setup WNS   hold WNS    channels zone   max displacement
-===============  ==========  ==========  ==============  ===============
-03, no regions   1.182 ns    -0.512 ns   0.680           147 um
-04, regions      0.531 ns    -0.569 ns   0.704 (fails)   not read
-05, density 0.55 0.357 ns    -0.558 ns   0.691           1867 um
-05b, guides      -5.914 ns   n/a         n/a             1867 um
-===============  ==========  ==========  ==============  ===============
+================  =========  =========  =============  ================
+run               setup WNS  hold WNS   channels zone  max displacement
+================  =========  =========  =============  ================
+03, no regions    1.182 ns   -0.512 ns  0.680          147 um
+04, regions       0.531 ns   -0.569 ns  0.704 (fails)  not read
+05, density 0.55  0.357 ns   -0.558 ns  0.691          1867 um
+05b, guides       -5.914 ns  n/a        n/a            1867 um
+================  =========  =========  =============  ================
 
 Only registers carry their unit's name after flat synthesis, so only they join a
 region. The legaliser then pushes the unnamed logic and the spare cells out of the
