@@ -10,7 +10,7 @@ COMPARE_LAYERS = python3 scripts/compare_layers.py --layer-properties $(LAYER_PR
 ECO_BUILD ?= build/eco
 LAYER_STEPPINGS := both change2
 
-.PHONY: compare-layers compare-layers-selftest $(addprefix compare-layers-,$(LAYER_STEPPINGS))
+.PHONY: compare-layers compare-layers-selftest compare-layers-moved-b $(addprefix compare-layers-,$(LAYER_STEPPINGS))
 
 compare-layers:
 	test -n "$(LAYERS_B)" || { echo "LAYERS_B names no stepping B GDS"; exit 1; }
@@ -57,3 +57,13 @@ compare-layers-selftest:
 		test ! -e $(LAYER_CASES)/$$name.rpt || exit 1; \
 	done
 	@echo "LAYER COMPARISON SELFTEST PASS"
+
+# a stepping B GDS with one cell moved must fail against stepping A
+LAYER_CASES_B = $(LAYERS_BUILD)/cases_b
+
+compare-layers-moved-b:
+	rm -rf $(LAYER_CASES_B)
+	python3 scripts/layer_test_cases.py $(ECO_BUILD)/both/flow/final.gds $(LAYER_CASES_B)
+	! $(COMPARE_LAYERS) $(LAYERS_A) $(LAYER_CASES_B)/moved.gds --report $(LAYER_CASES_B)/moved.rpt
+	grep -q '^base layers differing: Activ.drawing 1/0, GatPoly.drawing 5/0, ' $(LAYER_CASES_B)/moved.rpt
+	@echo "LAYER COMPARISON FAILS ON THE MOVED CELL, AS IT MUST"
