@@ -355,14 +355,19 @@ def write_top(path, gold_ports, gate_ports, macros, macro_mode, lemmas=(), power
         lines.append(f"  wire {short}_write_differs = {gold}_write != {gate}_write"
                      f" || {gold}_write && ({gold}_addr != {gate}_addr || {gold}_din != {gate}_din);")
         lines.append("")
+        # the output holds its power-up value until the first read
         lines.append("  always @(posedge clk) begin")
         lines.append(f"    if ({gold}_read) begin")
         lines.append(f"      {gold}_stored <= {gold}_wen ? {gold}_din : {short}_both;")
+        lines.append("    end else if (!started) begin")
+        lines.append(f"      {gold}_stored <= {short}_power_up;")
         lines.append("    end")
         if macro_mode == "model":
             lines.append(f"    if ({gate}_read) begin")
             lines.append(f"      {gate}_stored <= {gate}_wen ? {gate}_din"
                          f" : {short}_same_read ? {short}_both : {short}_alone;")
+            lines.append("    end else if (!started) begin")
+            lines.append(f"      {gate}_stored <= {short}_power_up;")
             lines.append("    end")
         lines.append("  end")
         lines.append("")

@@ -71,7 +71,9 @@ check -assert
 write_aiger -map {map} {aiger}
 """
 
-PROVE = "read {aiger}; print_stats; &get -n; &scorr; &put; print_stats; pdr -T {seconds}; print_status"
+# With the default conflict limit, signal correspondence kept 23,448 of the
+# 25,146 registers of mutant 109's miter, and pdr then found no proof.
+PROVE = "read {aiger}; print_stats; &get -n; &scorr -C 1000; &put; print_stats; pdr -T {seconds}; print_status"
 BOUND = "read {aiger}; print_stats; &get -n; &scorr; &put; print_stats; bmc3 -F {depth} -T {seconds}; print_status"
 
 
