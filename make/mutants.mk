@@ -25,8 +25,8 @@ mutant-proof-controls: $(addprefix mutant-proof-,$(MUTANT_CONTROLS))
 $(addprefix mutant-proof-,$(MUTANT_SURVIVORS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
 	@$(call prove_mutant,$*,equal)
 
-# Mutant 29 has no inductive proof, and its bound reaches about 100 cycles
-# in the time given, past the copies of the first two slots that admit cells.
+# Mutant 29 has no inductive proof. Its bound reaches 95 cycles in the time
+# given, past the copies of the first two slots that admit cells.
 mutant-proof-29: MUTANT_PROOF_SECONDS = 300
 mutant-proof-29: MUTANT_BOUND_DEPTH = 160
 mutant-proof-29: MUTANT_BOUND_SECONDS = 3000

@@ -21,7 +21,7 @@ mutant 29 holds ``owner_active[3]`` at 1 after position 2. The edits in
 the record of mutant 100.
 
 The equivalence checker could not prove mutant 104 equal to the original (see
-``tools/README.rst``), so the proofs run on Yosys and ABC with
+the tool notes in ``tools/``), so the proofs run on Yosys and ABC with
 ``make mutant-proofs``, at most four side by side.
 
 Faults in the proof scripts
@@ -30,7 +30,8 @@ Faults in the proof scripts
 The miter started every register of both designs at zero. That is one
 power-up out of many, since most registers have no reset. Registers without an
 asynchronous reset and the macro outputs now start at a free value that both
-designs share. Registers whose names the elaboration numbers
+designs share, and a macro output keeps it until the macro is first read.
+Registers whose names the elaboration numbers
 (``$memory\u_ingress.rank[0]$8923``) are matched without the number, so that
 all 10,817 such bits pair up.
 
@@ -51,7 +52,12 @@ Mutant 5 had no lemmas, and ``pdr`` was still undecided after 15 minutes.
 Three lemmas now state that bit 3 of the two ``write_row`` values differs
 exactly in odd slot cycles once ``write_active`` is set, and that
 ``write_active`` is set only while the slot counter is aligned. The proof then
-takes 33 s.
+takes 34 s.
+
+Once the macro outputs held their power-up value, signal correspondence with
+ABC's default limit of 100 conflicts per node kept 23,448 of the 25,146 registers of
+mutant 109's miter, and ``pdr`` was undecided after 1,200 s. With a limit of
+1,000 it keeps 5,042 registers, as before, and the proof takes 47 s.
 
 Results
 -------
@@ -62,14 +68,14 @@ a minute of elaboration and miter building.
 =======  ======================================  ==================================  =======
 mutant   method                                  result                              seconds
 =======  ======================================  ==================================  =======
-5        ``pdr``, 3 lemmas                       proved                              33
-29       ``pdr`` 300 s, then ``bmc3``            equal in the first 98 cycles        3,030
-96       ``pdr``, frontier of 320 bits,          proved                              43
+5        ``pdr``, 3 lemmas                       proved                              34
+29       ``pdr`` 300 s, then ``bmc3``            equal in the first 95 cycles        3,024
+96       ``pdr``, frontier of 320 bits,          proved                              54
          8 lemmas
-100      ``pdr``, frontier of 1,024 bits,        proved                              65
+100      ``pdr``, frontier of 1,024 bits,        proved                              70
          6 lemmas
-104      ``pdr``, 6 lemmas                       proved                              54
-109      ``pdr``, frontier of 320 bits,          proved                              52
+104      ``pdr``, 6 lemmas                       proved                              33
+109      ``pdr``, frontier of 320 bits,          proved                              47
          9 lemmas
 =======  ======================================  ==================================  =======
 
@@ -79,9 +85,9 @@ a bad input.
 =======  =========================================  =============================
 control  change                                     found
 =======  =========================================  =============================
-30       ``bn_soc`` of translator 4 inverted        cycle 63, ``bmc3``
+30       ``bn_soc`` of translator 4 inverted        cycle 61, ``bmc3``
 5x       mutant 5 without the inverted load         cycle 48, ``pdr``
-29x      mutant 29 stuck at 0                       cycle 62, ``bmc3``
+29x      mutant 29 stuck at 0                       cycle 60, ``bmc3``
 =======  =========================================  =============================
 
 Before and after:
@@ -90,7 +96,7 @@ Before and after:
 mutant   before                               after
 =======  ===================================  ==================================
 5        reasoned, ``pdr`` undecided          proved
-29       reasoned, output and position        equal in the first 98 cycles
+29       reasoned, output and position        equal in the first 95 cycles
          unknown
 96       proved from the all-zero start       proved from any power-up
 100      proved from the all-zero start       proved from any power-up
@@ -101,15 +107,22 @@ mutant   before                               after
 Not proved or not checked
 -------------------------
 
-Mutant 29 has a bound and no inductive proof. ``bmc3`` reached 98 cycles
-before its limit of 3,000 s. With the slot counter aligned by the earliest
-strobe, the first cells are admitted in the second slot and their copies
-reach the pins from about cycle 60. The bound therefore passes the header
-words of the copies of two admitting slots, which is where a lookup of one
-slot could reach the next. An inductive proof needs the fact that the
-broadcast banyan sends no copy to an output that no interval covers, and
-``pdr`` did not find it in 300 s. The argument in the reference model's notes
-covers every cycle.
+Mutant 29 has a bound and no inductive proof. An inductive proof needs the
+fact that the broadcast banyan sends no copy to an output that no interval
+covers, and ``pdr`` did not find it in 300 s. A trial added 139 lemmas that
+carry this from the rising prefix sums through the run intervals, the lanes
+and the start words of the four banyan stages to translator 3 and table 0.
+``bmc3`` found no failing lemma in 60 cycles, but ``pdr`` did not finish its
+first frame in 30 minutes, so the lemmas were not kept. The argument in the
+reference model's notes covers every cycle.
+
+The bound of mutant 29 is 95 cycles, where ``bmc3`` stopped at its limit of
+3,000 s. Control 29x, whose missing lookup shows in the copy of the same slot,
+differs from cycle 60. A difference that a lookup of one slot carries into the
+next would show 32 cycles later, at about cycle 92, which the bound covers.
+The run that gave the bound still had the trial lemmas and the default
+conflict limit in its 300 s ``pdr`` step. Its bounded check takes no lemmas
+and is the one of the scripts as committed.
 
 The proofs run the block on one clock, so test mode is checked with the core
 clock's timing and not with ``scan_clk`` as a second clock. The SRAM macros are
