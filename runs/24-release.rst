@@ -162,7 +162,8 @@ fresh clone of ``b9fda73`` with an empty home directory passed in 5 minutes
 Not checked
 -----------
 
-Stepping B's extra DRC rules and metal density were not run, nor was the
-inside of the SRAM macros checked. Change 1 alone on stepping A was built and
+Metal density was not checked, nor was the inside of the SRAM macros. The
+kit's extra DRC rules ran on stepping A and on both changes in run 25, not on
+change 2 alone. Change 1 alone on stepping A was built and
 proved equal to its patched RTL, but has neither a sign-off configuration nor a
 layer comparison, since it is released only behind change 2.
