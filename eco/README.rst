@@ -1011,11 +1011,13 @@ What was run
    * - ``make eco-equiv`` on the databases of run 24
      - equal for change 1, change 2 and both, the wrong pairing unequal, 1 min
        45 s
-   * - ``make compare-layers-both``, stepping A's GDS against that of both
-       changes (run 24)
-     - pass, 34 layers compared. The 10 base layers and Metal1 match, and
-       the metal and via layers from Via1 to TopMetal1 differ. Change 1 and
-       change 2 alone were not compared
+   * - The layer comparison of stepping A's GDS with that of both changes
+       and of change 2 alone (run 24)
+     - pass on each, 34 layers compared. The 10 base layers and Metal1 match,
+       and the metal and via layers from Metal2 to TopMetal1 differ. Change 1
+       alone was not compared
+   * - Sign-off of both changes and of change 2 alone (run 24)
+     - SIGNOFF PASS, and at release, for each
    * - ``make bench-b-netlist B_VARIANT=V B_NETLIST=build/eco/V/flow/final.v``
        on the routed netlists of both changes and of change 2 alone (run 24),
        each with its own cases, registers started from random values
