@@ -163,7 +163,6 @@ Not checked
 -----------
 
 Metal density was not checked, nor was the inside of the SRAM macros. The
-kit's extra DRC rules ran on stepping A and on both changes in run 25, not on
-change 2 alone. Change 1 alone on stepping A was built and
+kit's extra DRC rules ran on the three layouts in run 25. Change 1 alone on stepping A was built and
 proved equal to its patched RTL, but has neither a sign-off configuration nor a
 layer comparison, since it is released only behind change 2.

@@ -12,7 +12,8 @@ the layout from a folder given on the command line::
 The first run took the GDS of run 18, the layout that sign-off passed at
 ``970c2d5``. The second took the final stepping A of commit ``e75b4c1``, whose
 DEF is the same file, byte for byte, as that of the release run (run 24). The
-third took stepping B with both changes, whose DEF is also that of run 24.
+third and fourth took stepping B with both changes and with change 2 alone,
+whose DEFs are also those of run 24.
 
 =======================  ===========  ===========  ========  =========
 Layout                   rules run    markers      result    time
@@ -20,6 +21,7 @@ Layout                   rules run    markers      result    time
 run 18                   862          0            pass      4,616 s
 final stepping A         862          0            pass      2,183 s
 stepping B, both         862          0            pass      2,195 s
+stepping B, change 2     862          0            pass      2,162 s
 =======================  ===========  ===========  ========  =========
 
 Excerpt of the second run::
@@ -33,5 +35,4 @@ No marker was found, so nothing needed fixing. The main configuration runs 590
 rules, so the extra set adds 272.
 
 Not checked: metal density, and the inside of the SRAM macros, which the deck
-takes as black boxes. Stepping B with change 2 alone was not run with the
-extra rules.
+takes as black boxes.

@@ -22,5 +22,5 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 17-signoff,ADMIT_WINDOW 8,sign-off,0.620,0.000,0.116,0,0,1310650,0.534,68065,SIGNOFF PASS (28 passed) from a clean copy; own checks pass; skew 0.280 ns and insertion 2.616 ns at slow; IR 0.218% (VSS); 94.91 mW
 18-release-signoff,ADMIT_WINDOW 8,sign-off,0.620,0.000,0.116,0,0,1310650,0.534,68065,SIGNOFF PASS (29 passed incl. record) from a clean clone of 970c2d5 with an empty home; DEF identical to run 17; own checks pass; 29 min
 23-closure,ADMIT_WINDOW 8,GDS and sign-off slack,1.019,0.000,0.121,3,0 (router),1296802,0.529,66516,staggered spare grid at 2.18% in 131 clusters; repair to a 1.263 ns slew and 60% of each load limit; final report at the corners' capacitance reads 0.942 ns; change 1's paths held 2.0 ns inside the clock
-25-extra-drc,ADMIT_WINDOW 8,the kit's extra DRC rules,,,,,0 (862 rules),,,,0 markers on run 18's GDS (4616 s); the final stepping A (2183 s) and stepping B with both changes (2195 s)
+25-extra-drc,ADMIT_WINDOW 8,the kit's extra DRC rules,,,,,0 (862 rules),,,,0 markers on run 18's GDS (4616 s); the final stepping A (2183 s) and stepping B with both changes (2195 s) and with change 2 (2162 s)
 24-release,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),1.019,0.000,0.121,3,0,1296802,0.529,66516,SIGNOFF PASS for copynet (28) and both stepping B configurations (29 each) from a clean clone of ac94adb with an empty home; --release PASS on all three; stepping B setup 0.833 and 0.822 ns; own checks and layer comparisons pass; 64 min
