@@ -456,6 +456,226 @@ In mode shift ``test_mode`` bypasses the reset synchroniser, so the reset is
 controlled from the pin, and ``A_MEN`` is held low so that shifting does not
 disturb the SRAM contents.
 
+Clock gating
+============
+
+Release 2.0 gates the clock of every register group that loads once per slot
+or more rarely. In release 1.0 a register that holds its value recirculates it
+through an AND-OR-invert and an inverter, and its flip-flop is clocked at
+every edge. Of the 12,663 registers, 6,099 load at most one cycle in four in
+the workload, and only the tag array banks, the bank writers and the
+serializers sat behind the 56 clock gates of release 1.0.
+
+Each gated group takes its existing load condition as the enable of a
+``cn_clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``), and its
+registers load on every edge of the gated clock, so the hold multiplexer
+disappears. Every register keeps its name, its reset and the value that it
+holds in every cycle, which makes the revision provable against release 1.0
+register by register with the gates taken as load enables.
+
+Groups
+------
+
+The load rate is the share of cycles in which the enable is asserted in the
+testbench's sustained workload. "Per slot" is one cycle in 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 8 8 24
+
+   * - Group
+     - Registers
+     - Bits
+     - Gates
+     - Enable, load rate
+   * - tag array rows
+     - ``entry`` of one row of one bank (10 bits)
+     - 2,560
+     - 256
+     - row address of the bank's write; behind the bank gate, so one row in
+       16 of a bank write
+   * - tag array window
+     - ``win_present``, ``win_config``, ``win_copies_m1``, ``win_group``
+     - 88
+     - 1
+     - cycle 9, per slot
+   * - bank writer rows
+     - ``row_data``
+     - 1,024
+     - 16
+     - a valid word in cycle 4r+2, one cycle in 8
+   * - bank reader even rows
+     - ``even_row``
+     - 512
+     - 8
+     - an active lane in cycle 4r, one cycle in 8
+   * - ingress slot start
+     - ``accept_mask``, ``arrival_count``, ``rank``, ``cells_accepted``,
+       ``cells_dropped``
+     - 149
+     - 1
+     - slot start, per slot
+   * - ingress cell valid
+     - ``cell_valid``
+     - 16
+     - 1
+     - tag stage, per slot
+   * - queue arrival, run, read
+     - ``arrival_row``, ``tail``; ``head``, ``run_head``; ``read_active``,
+       ``read_row``, ``lane_start``, ``lane_end``
+     - 296
+     - 3
+     - cycles 2, 12 and 16, per slot
+   * - adder window, admit, interval, output
+     - ``near_sum``, ``present``, ``config_cell``, ``group``; ``prefix``,
+       ``previous_count``, ``previous_total``; ``run_start``, ``run_end``,
+       ``cells_admitted``; ``out_active``, ``out_config``, ``out_addr``
+     - 467
+     - 4
+     - cycles 10 to 13, per slot
+   * - translator entry
+     - ``entry_valid``, ``entry_data``
+     - 512
+     - 16
+     - the output's load cycle, per slot
+   * - translator header check
+     - ``gfc``; ``hec``
+     - 192
+     - 32
+     - words 1 and 2 of a copy, per slot
+   * - table address and write data
+     - ``addr``; ``wdata``
+     - 164
+     - 8
+     - lookups (4 in 32) and table writes
+   * - configuration fields
+     - ``op`` and ``replica``, ``addr`` and ``error``, ``wdata_high``,
+       ``reg_addr`` and ``reg_wdata``, ``table_rdata``, ``read_low``
+     - 87
+     - 6
+     - one word of a configuration cell each
+   * - copies sent
+     - ``copies_sent``
+     - 32
+     - 1
+     - a cycle in which copies start, per slot
+
+These stay on the free clock:
+
+* Registers that load at almost every edge: the ingress data stages, the
+  concentrator and banyan elements, the bank writers' word registers, the
+  serializers, the read captures, the translators' output registers, the
+  event and valid flip-flops and ``used``.
+* The tables' read captures (``entry``), which take the macro output at every
+  edge, so gated they would hold where release 1.0 follows the macro after a
+  write.
+* The run count and run total, whose hold multiplexer stepping B's change 1
+  taps, and ``reserve_out15`` and ``status_flag`` (section Stepping B).
+* The register bus read data, which clears at every edge. Gated, it would
+  equal release 1.0 only under an invariant, not register by register.
+* The banyan's held routes (2 bits per input, below the smallest group).
+
+A gate pays when its group is large enough. At the typical corner and 117.5
+MHz a flip-flop clocked at every edge spends 5.05 µW in its clock pin, and the
+tree spends 2.12 µW for each clocked sink. A gate spends 2.52 µW and is a sink
+itself. A group of n bits that loads at rate a saves n (1 - a) x 7.17 µW and
+costs 4.64 µW, so it pays for n of 1 or more at a rate of 1/4 or less. In
+area, the gate (30.84 µm²) replaces n hold multiplexers of 16.29 µm² each and,
+for n above 8, n/8 - 1 tree buffers, so it pays from n = 2. The smallest
+group gated is 4 bits (``gfc``, and ``op`` with ``replica``), and the
+banyan's 2-bit held routes stay ungated.
+
+Clock structure
+---------------
+
+The tree stays one balanced tree from the clock multiplexer to every sink,
+now through 409 gates (the 56 of release 1.0 and 353 new ones). The tag
+array's row gates sit behind its bank gates, so a row's flip-flops are two
+gates deep, and its 16 gates of a bank see an edge only when the bank writes.
+A gate drives at most 8 sinks directly (the kit's fanout limit), so the tree
+builder puts buffers below gates of larger groups, about 616 in all. Gates
+are placed with their groups by the placer, since each gate's output net pulls
+it towards its flip-flops.
+
+The tree is built to the same insertion delay of 2.5 ns ± 0.25 ns at the slow
+corner (mean over the port registers, all on the free clock) and a skew of at
+most 0.6 ns. A gated flip-flop's clock path holds a gate (about 0.25 ns at the
+slow corner), which the tree builder balances with buffers on the free
+branches. The enable of a gate is set up to the rising edge at the gate, which
+arrives earlier than at the flip-flops by the depth of the tree below it, so
+the gating checks are reported as a class of their own at both corners. Every
+enable comes from a flip-flop through at most a compare of the slot cycle and
+one AND gate.
+
+In mode shift ``scan_en`` opens every gate, so each chain shifts at every edge.
+In capture the gates follow their enables. The spare flip-flops hang on leaves
+of the free tree, never behind a gate, and are in the chains. Resets stay
+asynchronous and reach the gated registers as before.
+
+Expected figures
+----------------
+
+``scripts/gating_estimate.py`` derives the figures below from release 1.0's
+synthesized netlist, the per-instance power and pin activity of sign-off's
+power check on release 1.0's final layout (94.09 mW), and the kit's typical
+Liberty. Saved power counts the flip-flops' clock pins and their share of the
+tree, less the new gates. The range takes the lowest and highest clock power
+of a held flip-flop (4.91 to 5.64 µW) and half to one and a half times the
+tree's share. Cells count the recirculating AND-OR-invert and inverter of each
+gated flip-flop that has that form, and about half a cell for each of the
+1,161 whose hold synthesis merged into other logic. Its output, as run on
+release 1.0 (run 26):
+
+.. code-block:: text
+
+    flip-flop clock power at every edge: 5.05 uW (range 4.91 to 5.64, 176 flip-flops)
+    clock tree power per clocked sink: 2.12 uW (17.26 mW over 8156 sinks)
+    clock gate power at every edge: 2.52 uW (56 gates)
+
+    group                     flops gates    now   load   hold  other  saved mW
+    tag array rows             2560   256  0.016  0.001   5110      5      0.30
+    tag array window             88     1  1.000  0.031      0     88      0.61
+    bank writer rows           1024    16  0.502  0.126   1966     41      2.91
+    bank reader even rows       512     8  0.504  0.127   1010      7      1.39
+    ingress slot start          149     1  1.000  0.031     40    129      1.03
+    ingress cell valid           16     1  1.000  0.031      0     16      0.11
+    queue arrival                72     1  1.000  0.031     18     63      0.50
+    queue run                    16     1  1.000  0.031     10     11      0.11
+    queue read                  208     1  1.000  0.031     46    185      1.44
+    adder window                 96     1  1.000  0.031    130     31      0.66
+    adder admit                  50     1  1.000  0.031     68     16      0.34
+    adder interval              160     1  1.000  0.031     56    132      1.11
+    adder output                161     1  1.000  0.031     78    122      1.11
+    translator entry            512    16  1.000  0.031    950     37      3.48
+    translator gfc               64    16  1.000  0.031    128      0      0.37
+    translator hec              128    16  1.000  0.031    192     32      0.82
+    table address                36     4  1.000  0.121      0     36      0.21
+    table write data            128     4  1.000  0.001      0    128      0.90
+    config fields                87     6  1.000  0.001     74     50      0.59
+    copies sent                  32     1  1.000  0.031      0     32      0.22
+    total                      6099   353                 9876   1161     18.20
+
+    power saved: 18.2 mW, range 14.8 to 22.4 mW
+    synthesized cells: 48947 now, expected 38844 +/- 580 (9876 hold cells and about 580 merged hold cells out, 353 gates in)
+    synthesized cell area: 941043 um2 now, expected 868322 +/- 3160 um2
+    tree buffers below gates whose groups pass the fanout of 8: 616, 5588 um2 at sg13g2_buf_2
+    workload power: 75.9 mW, range 71.7 to 79.3 mW (release 1.0: 94.09 mW)
+
+The targets of this revision are therefore a workload power of 75.9 mW
+(71.7 to 79.3 mW) at the typical corner, and 38,844 ± 580 synthesized cells
+(868,322 µm² of cells before scan). With the tree buffers below gates and
+release 1.0's overhead of spares, tree, repair and taps (17,569 cells), the
+placed design holds about 57,000 cells. The window stays at 8: at 16 the
+count moves by the same 4,000 cells, still further from the estimate of
+31,000.
+
+The die and every pin stay those of release 1.0 (1622.40 x 2273.04 µm), since
+the routing fabric abuts the east edge and the port blocks the west, built to
+release 1.0's abstract. The recovered area lowers utilization by this
+document's definition from 47.3% to about 44%. The room goes to the channels
+between the queue macros and the tables' channels, where release 1.0's
+congestion and worst paths lay.
+
 Scan
 ====
 
@@ -713,6 +933,16 @@ insertion and repair:
 ``COPIES_SENT`` counts ``out_soc`` at the output registers, the copies that
 actually leave, so it stays right when change 1 cuts a lone cell's interval
 without changing the registered total.
+
+In release 2.0 the run count and total keep their hold multiplexer on the free
+clock, and the valid bit, the table captures, ``reserve_out15`` and
+``status_flag`` keep their form. Two registers that change 1 rewrites are now
+gated: ``run_end[0]`` loads behind the interval gate and ``out_active[15]``
+behind the output gate, so neither has a hold multiplexer. Since a gated
+register loads only in its enable's cycle, the change puts its gate in front
+of the register's data pin (an AND with "not lone" for ``run_end[0]``, an AND
+with "not full" for ``out_active[15]``), which gives the same function as the
+multiplexer input that release 1.0's change rewired.
 
 Both gate counts are made on stepping A's netlist before RTL freeze. On the
 placed netlist at a window of 8, change 1 takes 15 gates and change 2 takes
