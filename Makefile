@@ -128,6 +128,7 @@ SIGNOFF_CHECKS := CLOCK_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_NETLIST=$(
 
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) release-1.0
 	$(MAKE) gds
 	signoff run signoff/copynet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(FLOW)/signoff.log; \

@@ -11,15 +11,29 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_sk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the spare flip-flops must hang on leaves of the tree
+# the spare flip-flops must hang on leaves of the free tree, with no clock gate above them
 set spares_off_tree 0
+set spares_gated 0
 foreach inst [$block getInsts] {
     if {![string match spare_*_flop [$inst getName]]} continue
     set net [[$inst findITerm [dict get $scan_pins clock]] getNet]
     set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} { incr spares_off_tree }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+        incr spares_off_tree
+        continue
+    }
+    while {$driver ne ""} {
+        if {[string match *gcp* [[$driver getMaster] getName]]} {
+            incr spares_gated
+            break
+        }
+        set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }] 0]
+        set driver [lindex [lmap iterm [$input getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        if {[llength [$input getBTerms]] || [string match *clock_mux* [$driver getName]]} break
+    }
 }
 if {$spares_off_tree} { error "$spares_off_tree spare flip-flops are not on a leaf of the clock tree" }
+if {$spares_gated} { error "$spares_gated spare flip-flops sit behind a clock gate" }
 
 # Delay cells between the clock mux and the first tree buffer make up the agreed
 # insertion delay. Each round keeps the cell that comes nearest the target without

@@ -7,6 +7,17 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# release 1.0's routed stepping A, rebuilt from its commit by make release-1.0
+[vars]
+release_1 = "build/release-1.0/build/flow"
+
+# The routing fabric abuts the east edge and the port blocks the west, built to release
+# 1.0's abstract, so the die and every pin stay as they were.
+[frozen]
+start = "$release_1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps release 1.0's die and pins, to which the neighbouring blocks are built"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
