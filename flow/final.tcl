@@ -22,6 +22,8 @@ report_corners
 foreach corner {slow fast} {
     report_clock_tree [measure_clock_tree $corner $port_register_ports]
 }
+report_gating
+report_clock_structure
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 

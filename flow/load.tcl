@@ -245,3 +245,43 @@ proc report_clock_tree {measure} {
             $corner $mean $ports $port_first $port_last $sinks $first $last $skew]
     }
 }
+
+# enables of the clock gates, timed as a class of their own
+proc report_gating {} {
+    set pins [lmap inst [insts_of_master *gcp*] { get_pins [$inst getName]/GATE }]
+    foreach corner {slow fast} {
+        set setup [find_timing_paths -path_delay max -corner $corner -to $pins -group_path_count 1]
+        set hold [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1]
+        puts [format "clock gate enables %s: %d gates, setup %.3f ns (%s), hold %.3f ns" $corner [llength $pins] \
+            [get_property [lindex $setup 0] slack] [get_full_name [get_property [lindex $setup 0] endpoint]] \
+            [get_property [lindex $hold 0] slack]]
+    }
+}
+
+# cells of the clock tree by kind, and the sinks by the number of cells above them
+proc report_clock_structure {} {
+    set kinds [dict create]
+    set depths [dict create]
+    set nets [list [list [clock_root_net] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set outputs [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master] && [llength $outputs]} {
+                set kind [expr {[string match *gcp* $master] ? "gates" : "buffers"}]
+                dict incr kinds $kind
+                foreach out $outputs {
+                    if {[$out getNet] ne "NULL"} { lappend nets [list [$out getNet] [expr {$depth + 1}]] }
+                }
+            } else {
+                dict incr depths $depth
+            }
+        }
+    }
+    puts "clock tree cells: [dict get $kinds buffers] buffers and delay cells, [dict get $kinds gates] gates"
+    puts "clock sinks by cells above them: [join [lmap depth [lsort -integer [dict keys $depths]] { format %d:%d $depth [dict get $depths $depth] }] {, }]"
+}
