@@ -85,10 +85,17 @@ module cn_bank_reader
     end
   end
 
-  always_ff @(posedge lane_clk[0]) begin
-    if (slot_cycle[1:0] == 2'd0) begin
-      even_row <= capture;
-    end
+  logic even_row_clk;
+
+  cn_clock_gate u_even_row_gate (
+    .clk         (clk),
+    .enable      ((read_active[0] | lane_valid[0]) && slot_cycle[1:0] == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (even_row_clk)
+  );
+
+  always_ff @(posedge even_row_clk) begin
+    even_row <= capture;
   end
 
 endmodule

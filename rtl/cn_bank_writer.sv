@@ -51,10 +51,17 @@ module cn_bank_writer
   assign tag_entry = {word_shift[0][15], word_shift[0][13:5]};
 
   // row register, loaded with word 4r+3 at the input
-  always_ff @(posedge word_clk) begin
-    if (slot_cycle[1:0] == 2'd2) begin
-      row_data <= {word_shift[2], word_shift[1], word_shift[0], in_data};
-    end
+  logic row_clk;
+
+  cn_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (in_valid && slot_cycle[1:0] == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_data <= {word_shift[2], word_shift[1], word_shift[0], in_data};
   end
 
   // write state, held for the eight rows of the cell

@@ -3,6 +3,7 @@ module cn_config #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [15:0]          bn_data,
   input  logic                 bn_valid,
   input  logic                 bn_soc,
@@ -60,30 +61,48 @@ module cn_config #(
   logic [8:0] addr;
   logic [15:0] wdata_high;
   logic error;
+  logic header_clk;
+  logic address_clk;
+  logic data_clk;
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd1) begin
-      op <= bn_data[15:14];
-      replica <= bn_data[13:12];
-    end
+  cn_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd1),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  cn_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd2),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  cn_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd3),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    op <= bn_data[15:14];
+    replica <= bn_data[13:12];
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd2) begin
-      addr <= bn_data[8:0];
-    end
+  always_ff @(posedge address_clk) begin
+    addr <= bn_data[8:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd3) begin
-      wdata_high <= bn_data;
-    end
+  always_ff @(posedge data_clk) begin
+    wdata_high <= bn_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= 1'b0;
-    end else if (busy && word == 4'd2) begin
+    end else begin
       error <= op[1] && (bn_data[7:0] > ADDR_LAST || (op == OP_REG_WRITE && bn_data[7:0] != ADDR_CONTROL));
     end
   end
@@ -106,17 +125,25 @@ module cn_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd4) begin
-      reg_addr <= addr[7:0];
-      reg_wdata <= {wdata_high, bn_data};
-    end
+  logic bus_clk;
+
+  cn_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    reg_addr <= addr[7:0];
+    reg_wdata <= {wdata_high, bn_data};
   end
 
   // copies sent
   logic [4:0] soc_sum;
   logic [4:0] soc_count;
   logic [31:0] copies_sent;
+  logic copies_clk;
 
   always_comb begin
     soc_sum = '0;
@@ -133,7 +160,14 @@ module cn_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cn_clock_gate u_copies_gate (
+    .clk         (clk),
+    .enable      (soc_count != 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (copies_clk)
+  );
+
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       copies_sent <= '0;
     end else begin
@@ -180,11 +214,18 @@ module cn_config #(
   logic [31:0] bus_rdata;
   logic [31:0] read_data;
   logic [15:0] read_low;
+  logic table_read_clk;
+  logic read_low_clk;
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd5) begin
-      table_rdata <= cfg_rdata[32*replica +: 32];
-    end
+  cn_clock_gate u_table_read_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd5),
+    .test_enable (scan_en),
+    .gated_clk   (table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk) begin
+    table_rdata <= cfg_rdata[32*replica +: 32];
   end
 
   always_comb begin
@@ -202,10 +243,15 @@ module cn_config #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && word == 4'd6) begin
-      read_low <= read_data[15:0];
-    end
+  cn_clock_gate u_read_low_gate (
+    .clk         (clk),
+    .enable      (busy && word == 4'd6),
+    .test_enable (scan_en),
+    .gated_clk   (read_low_clk)
+  );
+
+  always_ff @(posedge read_low_clk) begin
+    read_low <= read_data[15:0];
   end
 
   // response words 0 to 8

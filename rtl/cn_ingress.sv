@@ -3,6 +3,7 @@ module cn_ingress
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             slot_sync,
   input  logic [16*16-1:0] in_data,
   input  logic [15:0]      in_valid,
@@ -94,25 +95,36 @@ module cn_ingress
   logic [3:0] rank [16];
   logic tag_stage;
 
+  logic slot_start_clk;
+
+  cn_clock_gate u_slot_start_gate (
+    .clk         (clk),
+    .enable      (slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (slot_start_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept_mask <= '0;
-      arrival_count <= '0;
       tag_stage <= 1'b0;
     end else begin
       tag_stage <= slot_start;
-      if (slot_start) begin
-        accept_mask <= accepted;
-        arrival_count <= accepted_count;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_start) begin
-      for (int p = 0; p < 16; p++) begin
-        rank[p] <= rank_next[p];
-      end
+  always_ff @(posedge slot_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_mask <= '0;
+      arrival_count <= '0;
+    end else begin
+      accept_mask <= accepted;
+      arrival_count <= accepted_count;
+    end
+  end
+
+  always_ff @(posedge slot_start_clk) begin
+    for (int p = 0; p < 16; p++) begin
+      rank[p] <= rank_next[p];
     end
   end
 
@@ -133,15 +145,28 @@ module cn_ingress
     end
   end
 
+  logic tag_stage_clk;
+
+  cn_clock_gate u_tag_stage_gate (
+    .clk         (clk),
+    .enable      (tag_stage),
+    .test_enable (scan_en),
+    .gated_clk   (tag_stage_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cell_valid <= '0;
       cell_soc <= '0;
     end else begin
       cell_soc <= tag_stage ? accept_mask : '0;
-      if (tag_stage) begin
-        cell_valid <= accept_mask;
-      end
+    end
+  end
+
+  always_ff @(posedge tag_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_valid <= '0;
+    end else begin
+      cell_valid <= accept_mask;
     end
   end
 
@@ -164,11 +189,11 @@ module cn_ingress
   logic [7:0] start_fault_count;
   logic [7:0] word_missing_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_start_clk or negedge rst_n) begin
     if (!rst_n) begin
       cells_accepted <= '0;
       cells_dropped <= '0;
-    end else if (slot_start) begin
+    end else begin
       cells_accepted <= cells_accepted + {27'd0, accepted_count};
       cells_dropped <= cells_dropped + {27'd0, dropped_count};
     end

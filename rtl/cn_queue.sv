@@ -59,21 +59,46 @@ module cn_queue
     end
   end
 
+  logic arrival_clk;
+  logic run_clk;
+
+  cn_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (arrival_event),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  cn_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_update),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail <= '0;
-      head <= '0;
       used <= '0;
-      run_head <= '0;
     end else begin
       used <= used_next;
-      if (arrival_event) begin
-        tail <= tail + {3'd0, arrival_count};
-      end
-      if (run_update) begin
-        head <= head + {3'd0, run_count};
-        run_head <= head;
-      end
+    end
+  end
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else begin
+      tail <= tail + {3'd0, arrival_count};
+    end
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      run_head <= '0;
+    end else begin
+      head <= head + {3'd0, run_count};
+      run_head <= head;
     end
   end
 
@@ -88,12 +113,12 @@ module cn_queue
   // entry row of each bank's arrival, from the tail ahead of this slot
   logic [3:0] arrival_row [16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 16; b++) begin
         arrival_row[b] <= '0;
       end
-    end else if (arrival_event) begin
+    end else begin
       for (int b = 0; b < 16; b++) begin
         arrival_row[b] <= 4'((tail + {4'd0, 4'(b) - tail[3:0]}) >> 4);
       end
@@ -164,7 +189,16 @@ module cn_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  cn_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_event),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= '0;
       for (int b = 0; b < 16; b++) begin
@@ -172,7 +206,7 @@ module cn_queue
       end
       lane_start <= '0;
       lane_end <= '0;
-    end else if (read_event) begin
+    end else begin
       for (int b = 0; b < 16; b++) begin
         read_active[b] <= {1'b0, run_index[b]} < run_count;
         read_row[b] <= 4'((run_head + {4'd0, run_index[b]}) >> 4);

@@ -3,6 +3,7 @@ module cn_running_adder #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [4:0]                  slot_cycle,
   input  logic                        slot_aligned,
   input  logic [ADMIT_WINDOW-1:0]     win_present,
@@ -53,6 +54,40 @@ module cn_running_adder #(
     end
   end
 
+  // one gate per event
+  logic window_clk;
+  logic admit_clk;
+  logic interval_clk;
+  logic output_clk;
+
+  cn_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_event),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  cn_clock_gate u_admit_gate (
+    .clk         (clk),
+    .enable      (admit_event),
+    .test_enable (scan_en),
+    .gated_clk   (admit_clk)
+  );
+
+  cn_clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (interval_event),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  cn_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_event),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // copies per window cell
   logic [4:0] copies [W];
 
@@ -93,14 +128,14 @@ module cn_running_adder #(
   logic [W-1:0] config_cell;
   logic [4:0] group [W];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < W; j++) begin
         near_sum[j] <= '0;
       end
       present <= '0;
       config_cell <= '0;
-    end else if (window_event) begin
+    end else begin
       for (int j = 0; j < W; j++) begin
         near_sum[j] <= near_level[2][j];
       end
@@ -109,11 +144,9 @@ module cn_running_adder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_event) begin
-      for (int j = 0; j < W; j++) begin
-        group[j] <= win_group[5*j +: 5];
-      end
+  always_ff @(posedge window_clk) begin
+    for (int j = 0; j < W; j++) begin
+      group[j] <= win_group[5*j +: 5];
     end
   end
 
@@ -173,6 +206,8 @@ module cn_running_adder #(
   end
 
   // run count and copy total
+  // These two keep their hold multiplexer on the ungated clock, because the
+  // output 15 change of the metal-only stepping taps the hold path.
   logic [4:0] run_total;
   logic [4:0] prefix [W];
 
@@ -180,12 +215,18 @@ module cn_running_adder #(
     if (!rst_n) begin
       run_count <= '0;
       run_total <= '0;
-      for (int j = 0; j < W; j++) begin
-        prefix[j] <= '0;
-      end
     end else if (admit_event) begin
       run_count <= admit_count;
       run_total <= admit_total;
+    end
+  end
+
+  always_ff @(posedge admit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < W; j++) begin
+        prefix[j] <= '0;
+      end
+    end else begin
       for (int j = 0; j < W; j++) begin
         prefix[j] <= far_level[2][j];
       end
@@ -198,11 +239,11 @@ module cn_running_adder #(
   logic [4:0] previous_count;
   logic [4:0] previous_total;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge admit_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_count <= '0;
       previous_total <= '0;
-    end else if (admit_event) begin
+    end else begin
       previous_count <= run_count;
       previous_total <= run_total;
     end
@@ -231,11 +272,11 @@ module cn_running_adder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_start <= '0;
       run_end <= '0;
-    end else if (interval_event) begin
+    end else begin
       run_start <= '0;
       run_end <= '0;
       for (int j = 0; j < W; j++) begin
@@ -280,21 +321,19 @@ module cn_running_adder #(
 
   assign response = in_run[0] && config_cell[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active <= '0;
       out_config <= 1'b0;
-    end else if (output_event) begin
+    end else begin
       out_active <= owner_active & ~{15'd0, response};
       out_config <= response;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_event) begin
-      for (int o = 0; o < 16; o++) begin
-        out_addr[9*o +: 9] <= {owner_group[o], 4'(o) - owner_start[o]};
-      end
+  always_ff @(posedge output_clk) begin
+    for (int o = 0; o < 16; o++) begin
+      out_addr[9*o +: 9] <= {owner_group[o], 4'(o) - owner_start[o]};
     end
   end
 
@@ -310,10 +349,10 @@ module cn_running_adder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       cells_admitted <= '0;
-    end else if (run_update) begin
+    end else begin
       cells_admitted <= cells_admitted + {27'd0, run_count};
     end
   end

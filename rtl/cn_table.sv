@@ -3,6 +3,7 @@ module cn_table #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           test_mode,
   input  logic [4:0]     slot_cycle,
   input  logic [3:0]     lookup_active,
@@ -52,16 +53,29 @@ module cn_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable_next) begin
-      addr <= addr_next;
-    end
+  logic addr_clk;
+  logic wdata_clk;
+
+  cn_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (enable_next),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  cn_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (cfg_write),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr <= addr_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_write) begin
-      wdata <= cfg_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    wdata <= cfg_wdata;
   end
 
   // macro, disabled in reset and shift

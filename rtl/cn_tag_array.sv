@@ -26,7 +26,10 @@ module cn_tag_array
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic bank_clk;
+    // every row is written on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [9:0] entry [16];
+    /* verilator lint_on MULTIDRIVEN */
     logic [3:0] offset;
     logic [3:0] row;
 
@@ -37,8 +40,20 @@ module cn_tag_array
       .gated_clk   (bank_clk)
     );
 
-    always_ff @(posedge bank_clk) begin
-      entry[tag_row[4*b +: 4]] <= tag_entry[10*b +: 10];
+    // rows, gated behind the bank
+    for (genvar r = 0; r < 16; r++) begin : g_row
+      logic row_clk;
+
+      cn_clock_gate u_row_gate (
+        .clk         (bank_clk),
+        .enable      (tag_row[4*b +: 4] == 4'(r)),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        entry[r] <= tag_entry[10*b +: 10];
+      end
     end
 
     // the window's entry in this bank
@@ -56,13 +71,22 @@ module cn_tag_array
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  cn_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (slot_aligned && slot_cycle == CYCLE_WINDOW),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_present <= '0;
       win_config <= '0;
       win_copies_m1 <= '0;
       win_group <= '0;
-    end else if (slot_aligned && slot_cycle == CYCLE_WINDOW) begin
+    end else begin
       for (int j = 0; j < W; j++) begin
         win_present[j] <= 9'(j) < used;
         win_config[j] <= window_entry[j][9];

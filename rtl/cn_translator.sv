@@ -3,6 +3,7 @@ module cn_translator #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  slot_cycle,
   input  logic        active,
   input  logic [3:0]  copy_index,
@@ -24,6 +25,7 @@ module cn_translator #(
   // Bits 31:28 drive nothing in this stepping. They are kept as registers
   // because the invalid-entry change of the next stepping rewires them.
   logic load;
+  logic entry_clk;
   logic [31:0] entry_next;
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic entry_valid;
@@ -33,18 +35,23 @@ module cn_translator #(
   assign load = slot_cycle == LOAD_CYCLE;
   assign entry_next = active ? entry : IDLE_ENTRY;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cn_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-    end else if (load) begin
+    end else begin
       entry_valid <= entry_next[31];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      entry_data <= entry_next[30:0];
-    end
+  always_ff @(posedge entry_clk) begin
+    entry_data <= entry_next[30:0];
   end
 
   // header words 1 to 3
@@ -63,20 +70,32 @@ module cn_translator #(
   logic [15:0] new_word1;
   logic [15:0] new_word2;
   logic [7:0] hec;
+  logic gfc_clk;
+  logic hec_clk;
 
   assign new_word1 = {bn_data[15:12], entry_data[23:16], entry_data[15:12]};
   assign new_word2 = {entry_data[11:0], bn_data[3:0]};
 
-  always_ff @(posedge clk) begin
-    if (word[0]) begin
-      gfc <= bn_data[15:12];
-    end
+  cn_clock_gate u_gfc_gate (
+    .clk         (clk),
+    .enable      (word[0]),
+    .test_enable (scan_en),
+    .gated_clk   (gfc_clk)
+  );
+
+  cn_clock_gate u_hec_gate (
+    .clk         (clk),
+    .enable      (word[1]),
+    .test_enable (scan_en),
+    .gated_clk   (hec_clk)
+  );
+
+  always_ff @(posedge gfc_clk) begin
+    gfc <= bn_data[15:12];
   end
 
-  always_ff @(posedge clk) begin
-    if (word[1]) begin
-      hec <= crc8({gfc, entry_data[23:12], new_word2}) ^ 8'h55;
-    end
+  always_ff @(posedge hec_clk) begin
+    hec <= crc8({gfc, entry_data[23:12], new_word2}) ^ 8'h55;
   end
 
   function automatic logic [7:0] crc8(input logic [31:0] bytes);

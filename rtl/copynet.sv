@@ -65,6 +65,7 @@ module copynet #(
   cn_ingress u_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slot_sync     (slot_sync),
     .in_data       (in_data),
     .in_valid      (in_valid),
@@ -152,6 +153,7 @@ module copynet #(
   ) u_running_adder (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slot_cycle    (slot_cycle),
     .slot_aligned  (slot_aligned),
     .win_present   (win_present),
@@ -203,6 +205,7 @@ module copynet #(
   ) u_config (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bn_data      (bn_data[15:0]),
     .bn_valid     (bn_valid[0]),
     .bn_soc       (bn_soc[0]),
@@ -230,6 +233,7 @@ module copynet #(
     ) u_table (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .test_mode     (test_mode),
       .slot_cycle    (slot_cycle),
       .lookup_active (out_active[4*t +: 4]),
@@ -250,6 +254,7 @@ module copynet #(
     ) u_translator (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .slot_cycle   (slot_cycle),
       .active       (out_active[o]),
       .copy_index   (out_addr[9*o +: 4]),
