@@ -11,7 +11,7 @@ CELLS_ADMITTED take the count after it.
 diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
 --- a/rtl/cn_running_adder.sv
 +++ b/rtl/cn_running_adder.sv
-@@ -9,7 +9,7 @@
+@@ -10,7 +10,7 @@
    input  logic [ADMIT_WINDOW-1:0]     win_config,
    input  logic [ADMIT_WINDOW*4-1:0]   win_copies_m1,
    input  logic [ADMIT_WINDOW*5-1:0]   win_group,
@@ -20,15 +20,15 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
    output logic                        run_update,
    output logic [16*4-1:0]             run_start,
    output logic [16*4-1:0]             run_end,
-@@ -173,6 +173,7 @@
-   end
- 
+@@ -208,6 +208,7 @@
    // run count and copy total
+   // These two keep their hold multiplexer on the ungated clock, because the
+   // output 15 change of the metal-only stepping taps the hold path.
 +  logic [4:0] run_count;
    logic [4:0] run_total;
    logic [4:0] prefix [W];
  
-@@ -208,12 +209,27 @@
+@@ -249,12 +250,27 @@
      end
    end
  
@@ -57,7 +57,7 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
      end
    end
  
-@@ -229,6 +245,9 @@
+@@ -270,6 +286,9 @@
      for (int j = 0; j < W; j++) begin
        interval_end[j] = 4'(prefix[j] - 5'd1);
      end
@@ -66,17 +66,17 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
 +    end
    end
  
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -285,7 +304,7 @@
+   always_ff @(posedge interval_clk or negedge rst_n) begin
+@@ -326,7 +345,7 @@
        out_active <= '0;
        out_config <= 1'b0;
-     end else if (output_event) begin
+     end else begin
 -      out_active <= owner_active & ~{15'd0, response};
 +      out_active <= owner_active & ~{15'd0, response} & ~{full_run, 15'd0};
        out_config <= response;
      end
    end
-@@ -299,7 +318,6 @@
+@@ -338,7 +357,6 @@
    end
  
    // registers
@@ -84,10 +84,10 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
    logic [31:0] cells_admitted;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -314,7 +332,7 @@
+@@ -353,7 +371,7 @@
      if (!rst_n) begin
        cells_admitted <= '0;
-     end else if (run_update) begin
+     end else begin
 -      cells_admitted <= cells_admitted + {27'd0, run_count};
 +      cells_admitted <= cells_admitted + {27'd0, run_cells};
      end
@@ -96,7 +96,7 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
 diff -ruN a/rtl/copynet.sv b/rtl/copynet.sv
 --- a/rtl/copynet.sv
 +++ b/rtl/copynet.sv
-@@ -158,7 +158,7 @@
+@@ -160,7 +160,7 @@
      .win_config    (win_config),
      .win_copies_m1 (win_copies_m1),
      .win_group     (win_group),

@@ -10,16 +10,16 @@ and only reset clears it.
 diff -ruN a/rtl/cn_config.sv b/rtl/cn_config.sv
 --- a/rtl/cn_config.sv
 +++ b/rtl/cn_config.sv
-@@ -3,6 +3,8 @@
- ) (
+@@ -4,6 +4,8 @@
    input  logic                 clk,
    input  logic                 rst_n,
+   input  logic                 scan_en,
 +  input  logic [4:0]           slot_cycle,
 +  input  logic [3:0]           table_active,
    input  logic [15:0]          bn_data,
    input  logic                 bn_valid,
    input  logic                 bn_soc,
-@@ -141,16 +143,28 @@
+@@ -175,16 +177,28 @@
      end
    end
  
@@ -56,7 +56,7 @@ diff -ruN a/rtl/cn_config.sv b/rtl/cn_config.sv
 diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
 --- a/rtl/cn_translator.sv
 +++ b/rtl/cn_translator.sv
-@@ -21,12 +21,12 @@
+@@ -22,13 +22,13 @@
    localparam logic [31:0] IDLE_ENTRY = 32'h8000_0000;
  
    // entry register
@@ -65,6 +65,7 @@ diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
 +  // Bits 30:28 drive nothing. They are kept as registers with the rest of
 +  // the entry.
    logic load;
+   logic entry_clk;
    logic [31:0] entry_next;
 -  /* verilator lint_off UNUSEDSIGNAL */
    (* keep *) logic entry_valid;
@@ -72,7 +73,7 @@ diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
    (* keep *) logic [30:0] entry_data;
    /* verilator lint_on UNUSEDSIGNAL */
  
-@@ -88,6 +88,13 @@
+@@ -107,6 +107,13 @@
      return crc;
    endfunction
  
@@ -86,7 +87,7 @@ diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
    // output register
    logic [15:0] data_next;
  
-@@ -114,7 +121,7 @@
+@@ -133,7 +140,7 @@
        out_valid <= 1'b0;
        out_soc <= 1'b0;
      end else begin
@@ -98,10 +99,10 @@ diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
 diff -ruN a/rtl/copynet.sv b/rtl/copynet.sv
 --- a/rtl/copynet.sv
 +++ b/rtl/copynet.sv
-@@ -203,6 +203,8 @@
-   ) u_config (
+@@ -206,6 +206,8 @@
      .clk          (core_clk),
      .rst_n        (core_rst_n),
+     .scan_en      (scan_en),
 +    .slot_cycle   (slot_cycle),
 +    .table_active ({out_active[12], out_active[8], out_active[4], out_active[0]}),
      .bn_data      (bn_data[15:0]),
