@@ -65,3 +65,11 @@ set_false_path -hold -from [get_ports rst_n]
 set reserve_registers [get_cells {u_running_adder.run_count* u_running_adder.run_total* \
     u_running_adder.reserve_out15* u_running_adder.prefix?0??0?*}]
 set_max_delay [expr {$core_period - 0.26 - 2.0}] -from $reserve_registers
+
+# The invalid-entry change taps these registers for its sticky flag, and its wire
+# loads their nets and slows every path that already starts there: the flag gate of
+# release 1.0 added 934 um to slot_cycle[4] and took 0.2 ns from its path into a table
+# address. Layout holds all paths from the tapped registers 0.5 ns inside the clock.
+set flag_registers [get_cells {u_ingress.slot_cycle* u_running_adder.out_active* \
+    g_table*.u_table.entry?31?*}]
+set_max_delay [expr {$core_period - 0.26 - 0.5}] -from $flag_registers
