@@ -295,6 +295,82 @@ specification and interface as they then stood, and produced DR-19 to DR-27.
        rule asks, and the specification records the throughput cost.
      - ``workload`` run (unicast rate 8.00 recorded).
 
+The clock gating of release 2.0 was reviewed on the requirements and the
+specification with its new section Clock gating, before layout, and produced
+DR-28 to DR-34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - serious
+     - The expected saving took 5.05 µW for a held flip-flop's clock pin from
+       sign-off's power check. Each table of sg13g2_sdfrbpq_1's clock pin gives
+       0.0105 pJ per edge, 2.46 to 2.56 µW at 117.5 MHz, and the pin carries
+       an unconditional table beside its conditional ones, so the check reads
+       twice any one of them. On the tables alone the saving is about 11.7 mW
+       (8.6 to 15.0), not 18.2.
+     - The specification states both readings. The targets stay those of the
+       power check, which measures both releases the same way, and the saving
+       stays above 10 mW on either reading at its centre.
+     - Sign-off's power check on both releases (run 24, run 28).
+   * - DR-29
+     - serious
+     - A gated sub-tree left late by the tree builder would pass an insertion
+       and skew check taken over the port registers alone, and the tag array
+       rows are two gates and two buffers (about 0.87 ns at the slow corner)
+       below their free leaf.
+     - Skew is taken over every sink, gated ones and macros included, at both
+       corners, in the flow's reports and the own clock check. Only the tag
+       array rows are nested; the new bank writer and even row gates hang on
+       the free tree.
+     - Own clock check and flow reports (run 28: sinks from 2.502 to 2.755 ns
+       at the slow corner).
+   * - DR-30
+     - minor
+     - The bank writer rows' enable was written as "a valid word", while an
+       invalid word inside an accepted cell is stored as received.
+     - The enable is a word of an accepted cell. The writer's valid is the
+       held ``cell_valid`` of the accepted cell, as in release 1.0.
+     - ``full`` and ``random`` runs (error words compared at the pins).
+   * - DR-31
+     - minor
+     - Removing the hold multiplexer takes about 0.08 ns from the hold slack
+       of paths from free flip-flops into gated ones (read captures into even
+       rows, word registers into rows), which needs hold repair the estimate
+       did not count.
+     - The specification says so, and the delay cells are counted by class
+       before and after.
+     - Buffer classes of run 27 and the layout of run 28.
+   * - DR-32
+     - minor
+     - The pay-off rule credited a gate with n/8 - 1 tree buffers, while the
+       leaf buffers of a group only move below its gate.
+     - No credit is taken. A gate still pays in area from 2 bits.
+     - Specification, section Clock gating.
+   * - DR-33
+     - minor
+     - The lists of gated registers contradicted each other (serializers,
+       word registers, ``cell_valid``), so the gate count of 409 could not be
+       checked.
+     - One table gives every gate with what clocks it, its bits and its enable.
+     - Specification, section Clock gating.
+   * - DR-34
+     - minor
+     - The plan put change 2's sticky flag in a spare flip-flop without
+       saying how it is cleared.
+     - The flag is the kept ``status_flag`` flip-flop, which the internal
+       reset clears. No spare flip-flop is used.
+     - Stepping B cases (``STATUS`` read after an invalid entry) on the
+       patched RTL and the routed netlists. A reset with the flag set is not
+       among them.
+
 The review also worked through and found sound the concentrator tags against
 Theorem 2 of *Nonblocking properties of banyan networks in ATM switch design*
 (section 1) for 5 arrivals with the tail at 14, the bank and row mapping with

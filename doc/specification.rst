@@ -447,10 +447,12 @@ is repaired after detailed routing on the extracted wires, with a margin of
 0.07 ns short.
 
 Clock gates (``cn_clock_gate`` on sg13g2_slgcp_1, test enable on ``scan_en``)
-switch the bank writers, the tag array banks, the serializers and idle lanes.
-A cell's pipeline crosses the slot boundary (a bank writer is busy from cycle
-8 to cycle 41), so each enable covers this slot's and the last slot's activity
-at its stage's offset. The valid and start-of-cell flip-flops are not gated.
+switch every register group that loads at most one cycle in four (section
+Clock gating). A cell's pipeline crosses the slot boundary (a bank writer is
+busy from cycle 8 to cycle 41), so the enables of the bank writers and lanes
+cover this slot's and the last slot's activity at their stage's offset. Of the
+valid and start-of-cell flip-flops only ``cell_valid``, which loads once per
+slot, is gated.
 
 In mode shift ``test_mode`` bypasses the reset synchroniser, so the reset is
 controlled from the pin, and ``A_MEN`` is held low so that shifting does not
@@ -503,7 +505,7 @@ testbench's sustained workload. "Per slot" is one cycle in 32.
      - ``row_data``
      - 1,024
      - 16
-     - a valid word in cycle 4r+2, one cycle in 8
+     - a word of an accepted cell in cycle 4r+2, one cycle in 8
    * - bank reader even rows
      - ``even_row``
      - 512
@@ -560,12 +562,13 @@ testbench's sustained workload. "Per slot" is one cycle in 32.
      - 1
      - a cycle in which copies start, per slot
 
-These stay on the free clock:
+These stay as they are:
 
 * Registers that load at almost every edge: the ingress data stages, the
-  concentrator and banyan elements, the bank writers' word registers, the
-  serializers, the read captures, the translators' output registers, the
-  event and valid flip-flops and ``used``.
+  concentrator and banyan elements, the translators' output registers, the
+  event and valid flip-flops other than ``cell_valid``, and ``used``. The bank
+  writers' word registers, the serializers and the read captures stay behind
+  release 1.0's gates (table below).
 * The tables' read captures (``entry``), which take the macro output at every
   edge, so gated they would hold where release 1.0 follows the macro after a
   write.
@@ -576,36 +579,114 @@ These stay on the free clock:
 * The banyan's held routes (2 bits per input, below the smallest group).
 
 A gate pays when its group is large enough. At the typical corner and 117.5
-MHz a flip-flop clocked at every edge spends 5.05 µW in its clock pin, and the
-tree spends 2.12 µW for each clocked sink. A gate spends 2.52 µW and is a sink
-itself. A group of n bits that loads at rate a saves n (1 - a) x 7.17 µW and
-costs 4.64 µW, so it pays for n of 1 or more at a rate of 1/4 or less. In
-area, the gate (30.84 µm²) replaces n hold multiplexers of 16.29 µm² each and,
-for n above 8, n/8 - 1 tree buffers, so it pays from n = 2. The smallest
-group gated is 4 bits (``gfc``, and ``op`` with ``replica``), and the
+MHz sign-off's power check gives a flip-flop clocked at every edge 5.05 µW in
+its clock pin, and the tree 2.12 µW for each clocked sink. A gate spends 2.52
+µW and is a sink itself. A group of n bits that loads at rate a saves
+n (1 - a) x 7.17 µW and costs 4.64 µW, so it pays for n of 1 or more at a rate
+of 1/4 or less. Read from the Liberty tables alone, the clock pin takes 2.46
+to 2.56 µW (see Expected figures), and a group then pays from n = 2. In area,
+the gate (30.84 µm²) replaces n hold multiplexers of 16.29 µm² each, so it
+pays from n = 2. The leaf buffers of a group only move below its gate. The
+smallest group gated is 4 bits (``gfc``, and ``op`` with ``replica``), and the
 banyan's 2-bit held routes stay ungated.
 
 Clock structure
 ---------------
 
 The tree stays one balanced tree from the clock multiplexer to every sink,
-now through 409 gates (the 56 of release 1.0 and 353 new ones). The tag
-array's row gates sit behind its bank gates, so a row's flip-flops are two
-gates deep, and its 16 gates of a bank see an edge only when the bank writes.
+now through 409 gates. Only the tag array's row gates sit behind other gates,
+so its 2,560 row flip-flops are two gates deep, and the 16 row gates of a bank
+see an edge only when the bank writes. Every other gate hangs on the free
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 12 32
+
+   * - Gates
+     - Count
+     - Clocked by
+     - Bits each
+     - Enable
+   * - tag array banks (1.0)
+     - 16
+     - free tree
+     - 16 row gates
+     - the bank's tag write
+   * - tag array rows
+     - 256
+     - bank gate
+     - 10
+     - the write's row address
+   * - bank writer words (1.0)
+     - 16
+     - free tree
+     - 48
+     - a word of an accepted cell
+   * - bank writer rows
+     - 16
+     - free tree
+     - 64
+     - the same, in cycle 4r+2
+   * - read captures (1.0)
+     - 8
+     - free tree
+     - 64
+     - a read in the cycle before
+   * - serializer lanes (1.0)
+     - 16
+     - free tree
+     - 64
+     - an active or valid lane
+   * - even rows
+     - 8
+     - free tree
+     - 64
+     - the same for lane 0, in cycle 4r
+   * - tag array window, ingress, queue, adder
+     - 10
+     - free tree
+     - 16 to 208
+     - the group's slot cycle
+   * - translators
+     - 48
+     - free tree
+     - 32, 4 and 8
+     - load cycle, header words 1 and 2
+   * - tables
+     - 8
+     - free tree
+     - 9 and 32
+     - lookup or configuration read, table write
+   * - configuration
+     - 7
+     - free tree
+     - 4 to 32
+     - the field's word, copies leaving
+
 A gate drives at most 8 sinks directly (the kit's fanout limit), so the tree
-builder puts buffers below gates of larger groups, about 616 in all. Gates
-are placed with their groups by the placer, since each gate's output net pulls
-it towards its flip-flops.
+builder puts the leaf buffers of a larger group below its gate. Gates are
+placed with their groups by the placer, since each gate's output net pulls it
+towards its flip-flops.
 
 The tree is built to the same insertion delay of 2.5 ns ± 0.25 ns at the slow
-corner (mean over the port registers, all on the free clock) and a skew of at
-most 0.6 ns. A gated flip-flop's clock path holds a gate (about 0.25 ns at the
-slow corner), which the tree builder balances with buffers on the free
-branches. The enable of a gate is set up to the rising edge at the gate, which
-arrives earlier than at the flip-flops by the depth of the tree below it, so
-the gating checks are reported as a class of their own at both corners. Every
-enable comes from a flip-flop through at most a compare of the slot cycle and
-one AND gate.
+corner (mean over the port registers, all on the free tree), and the skew of
+at most 0.6 ns is taken over every sink, gated ones and macros included, at
+both corners. A gate adds 0.21 to 0.37 ns at the slow corner by its load, and
+a tag array row has two gates and two buffers below its free leaf (about 0.87
+ns), which the tree builder balances with buffers on the free branches. The
+enable of a gate is set up to the rising edge at the gate, which arrives
+earlier than at the flip-flops by the depth of the tree below it, so the
+gating checks are reported as a class of their own at both corners. Every
+enable comes from flip-flops through at most a compare of the slot cycle and
+one AND gate. A row gate's enable comes from ``arrival_row``, which changes in
+cycle 3 of the slot, while its bank writes in cycle 8, so the gate's latch
+never sees it change while its clock is high.
+
+A gated flip-flop loses the hold multiplexer in front of its data pin (about
+0.08 ns at the fast corner), so paths from free flip-flops into gated ones
+(read captures into even rows, word registers into rows) need more hold
+repair than in release 1.0.
 
 In mode shift ``scan_en`` opens every gate, so each chain shifts at every edge.
 In capture the gates follow their enables. The spare flip-flops hang on leaves
@@ -910,8 +991,10 @@ queue never stalls, and a group of 16 copies loses its last copy (copy index
 
 Change 2 sets the discard bit of a copy whose table entry is invalid, with one
 A21O per translator on the inverted output of the valid flip-flop. It sets a
-sticky status flag (``STATUS[0]``) in a spare flip-flop from bit 31 of the four
-tables' read captures on lookups for data copies. Idle outputs and
+sticky status flag (``STATUS[0]``) from bit 31 of the four tables' read
+captures on lookups for data copies. The flag is the kept ``status_flag``
+flip-flop of stepping A, which the internal reset already clears and which
+only reset clears. Idle outputs and
 configuration responses load the idle entry, whose valid bit is set, so a
 response is not discarded and does not set the flag. The estimate is about 24
 gates.
