@@ -21,6 +21,35 @@ foreach iterm [$clock_mux getITerms] {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Change 1 joins these registers through spare gates of one cluster and can neither
+# resize nor buffer, so they move to the run count registers, which it splits. Placed
+# freely they lay up to 1.2 mm apart, and the change missed setup by 1.6 ns.
+set counts {}
+set hooks {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $adder_cells {
+        if {[string match $pattern $name]} { lappend counts $inst }
+    }
+    foreach pattern $adder_hooks {
+        if {[string match $pattern $name]} { lappend hooks $inst }
+    }
+}
+if {![llength $counts] || ![llength $hooks]} { error "no register matches $adder_cells or $adder_hooks" }
+set sum_x 0
+set sum_y 0
+foreach inst $counts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set gather_x [expr {$sum_x / [llength $counts]}]
+set gather_y [expr {$sum_y / [llength $counts]}]
+foreach inst $hooks {
+    $inst setLocation $gather_x $gather_y
+}
+puts "[llength $hooks] change 1 registers moved to the run count at [format {%.1f %.1f} [microns $gather_x] [microns $gather_y]]"
+
 # free places: inside a row and clear of the macros
 set rows {}
 foreach row [$block getRows] {

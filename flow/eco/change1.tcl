@@ -81,29 +81,6 @@ proc taps_into {source target} {
     return $found
 }
 
-# The input of a register's update that carries a decoded term: walk back from D to the
-# first input whose cone holds the term's registers and none of the update's own.
-proc update_term {target term_pattern update_pattern} {
-    set iterm [[adder_register $target] findITerm D]
-    set inverted 0
-    while 1 {
-        set inst [[driver [$iterm getNet]] getInst]
-        set candidates {}
-        foreach pin [inputs $inst] {
-            set cone [startpoints [$pin getNet]]
-            if {![llength [lsearch -all -regexp $cone $term_pattern]]} continue
-            lappend candidates $pin [llength [lsearch -all -regexp $cone $update_pattern]]
-        }
-        if {[llength $candidates] != 2} {
-            error "[$inst getName]: [expr {[llength $candidates] / 2}] inputs carry the term of $target"
-        }
-        lassign $candidates pin mixed
-        set inverted [expr {$inverted ^ [arc_inverts $pin]}]
-        if {!$mixed} { return [list $pin $inverted] }
-        set iterm $pin
-    }
-}
-
 # count and total as admitted
 set reserve [q reserve_out15]
 set total [q run_total\[4\]]
@@ -154,18 +131,12 @@ foreach tap [taps_into $prefix u_running_adder.run_end\[0\]] {
     move_pin $iterm [dict get $eco_gates $name output]
 }
 
-# output 15 idle on a full run: the owner term of the out_active[15] update, or in its
-# inverted form, gets the full run
-lassign [update_term out_active\[15\] {^u_running_adder\.prefix\[} \
-    {^u_running_adder\.(output_event|out_active\[15\])$}] owner inverted
-set term [$owner getNet]
-if {$inverted} {
-    set active [eco_gate active or2 A $term B $full]
-} else {
-    set full_n [eco_gate full_n nand2 A $reserve B $total]
-    set active [eco_gate active and2 A $term B $full_n]
-}
-move_pin $owner $active
+# Output 15 idles on a full run. The register loads only when the output gate opens,
+# so the full run is ANDed into its data input.
+set active_pin [[adder_register out_active\[15\]] findITerm D]
+set full_n [eco_gate full_n nand2 A $reserve B $total]
+set active [eco_gate active and2 A [$active_pin getNet] B $full_n]
+move_pin $active_pin $active
 
 relieve_full_nets
 report_gates 1

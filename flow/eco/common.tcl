@@ -127,40 +127,6 @@ proc iterm_endpoints {iterm} {
     lsort -unique $found
 }
 
-# registers whose outputs reach a net through combinational cells
-proc startpoints {net} {
-    global startpoint_memo
-    if {[info exists startpoint_memo($net)]} { return $startpoint_memo($net) }
-    set startpoint_memo($net) {}
-    set found {}
-    set source [driver $net]
-    if {$source ne ""} {
-        set inst [$source getInst]
-        if {[is_register $inst]} {
-            lappend found [register_name $inst]
-        } else {
-            foreach iterm [inputs $inst] {
-                if {[$iterm getNet] ne "NULL"} { lappend found {*}[startpoints [$iterm getNet]] }
-            }
-        }
-    }
-    set startpoint_memo($net) [lsort -unique $found]
-}
-
-# 1 if a pin's arc to the cell's output inverts, 0 if not
-proc arc_inverts {iterm} {
-    set inst [$iterm getInst]
-    set out [lindex [outputs $inst] 0]
-    set from [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set to [get_pins [$inst getName]/[[$out getMTerm] getName]]
-    set senses [lsort -unique [lmap edge [get_timing_edges -from $from -to $to] { get_property $edge sense }]]
-    switch -- $senses {
-        positive_unate { return 0 }
-        negative_unate { return 1 }
-    }
-    error "[$inst getName]: arc from [[$iterm getMTerm] getName] is $senses"
-}
-
 # Q_N of a flip-flop, connected to a net of its own where it drives nothing yet
 proc inverted_output {inst name} {
     global eco_prefix touched_nets
@@ -190,9 +156,8 @@ proc eco_net {name} {
 }
 
 proc move_pin {iterm net} {
-    global touched_nets endpoint_memo startpoint_memo
+    global touched_nets endpoint_memo
     array unset endpoint_memo
-    array unset startpoint_memo
     set inst [$iterm getInst]
     set dont_touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
