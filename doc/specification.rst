@@ -462,7 +462,9 @@ Scan
 The design has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The
 flip-flops are swapped for scan flip-flops after the floorplan and the chains
 are stitched by location after the first global placement, so their lengths
-follow from the flip-flop count of the first synthesis. The spare flip-flops
+follow from the flip-flop count of the first synthesis. Once the clock tree
+stands, each chain is stitched again with the same flip-flops, those of one
+clock tree leaf in a row, so that few scan hops cross between leaves. The spare flip-flops
 are in the chains. No chain ends on the first stage of the reset
 synchroniser, to avoid a port driven by a flip-flop that can go metastable in
 func mode. ``scan_en`` gets a buffer tree. In the RTL ``scan_in`` is

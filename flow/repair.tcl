@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/repair.tcl
+source $flow_dir/settings/design.tcl
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells
@@ -13,7 +14,132 @@ report_corners
 # limits, setup, then hold at both corners, SRAM inputs included; the tree stays as built
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $placement_hold_margin
+
+# The chains were stitched by location before the tree, so most hops joined registers
+# on different leaves, whose arrivals differ, and hold repair buffered those scan
+# inputs. Each chain keeps its registers and is stitched again leaf by leaf, the
+# leaves in the order in which the chain first reached them and, within a leaf, the
+# registers in their old order. This comes after the repair, so that sizing and setup
+# repair see the netlist of before; the hold cells of the old scan inputs then drive
+# nothing and are removed, and the routed repair mends hold on the new ones.
+set block [ord::get_db_block]
+set twins [lsort -unique [dict values $scan_twin]]
+set scan_data [dict get $scan_pins scan_data]
+set output [dict get $scan_pins output]
+set clock_pin [dict get $scan_pins clock]
+set passing {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach {pattern pins} $chain_buffers {
+        if {[string match $pattern $master]} { dict set passing $inst $pins }
+    }
+}
+
+# the register or port that feeds a net through chain cells, and the pin where the way leaves it
+proc chain_source {net passing} {
+    set reader ""
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm $reader] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![dict exists $passing $driver]} { return [list register $driver $reader] }
+        set reader [$driver findITerm [lindex [dict get $passing $driver] 0]]
+        set net [$reader getNet]
+    }
+}
+
+# each register's successor in its chain, and the first of each chain
+set first {}
+set successor {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $twins} continue
+    lassign [chain_source [[$inst findITerm $scan_data] getNet] $passing] kind source
+    if {$kind eq "port"} {
+        dict set first [$source getName] $inst
+    } else {
+        dict set successor $source $inst
+    }
+}
+
+set hops_before 0
+set hops_after 0
+set removed 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set inst [dict get $first "scan_in\[$chain\]"]
+    set head [[$inst findITerm $scan_data] getNet]
+    set order [list $inst]
+    while {[dict exists $successor $inst]} {
+        set inst [dict get $successor $inst]
+        lappend order $inst
+    }
+
+    # the first cell on the way from the last register to scan_out takes the new last register
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    lassign [chain_source [$bterm getNet] $passing] kind source tail_iterm
+    if {$source ne [lindex $order end]} { error "chain $chain does not end at scan_out\[$chain\]" }
+
+    set leaves {}
+    set previous ""
+    foreach inst $order {
+        set leaf [[$inst findITerm $clock_pin] getNet]
+        if {$leaf ne $previous} { incr hops_before }
+        set previous $leaf
+        dict lappend leaves [$leaf getName] $inst
+    }
+    set order [concat {*}[dict values $leaves]]
+    incr hops_after [dict size $leaves]
+    if {[string match $reset_sync_first [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    # old scan inputs off, new ones on
+    set stale {}
+    foreach inst $order {
+        set iterm [$inst findITerm $scan_data]
+        lappend stale [$iterm getNet]
+        $iterm disconnect
+    }
+    set net $head
+    foreach inst $order {
+        [$inst findITerm $scan_data] connect $net
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_$output"]
+            [$inst findITerm $output] connect $net
+        }
+    }
+    if {$tail_iterm ne ""} {
+        $tail_iterm disconnect
+        $tail_iterm connect $net
+    } else {
+        $bterm disconnect
+        $bterm connect $net
+    }
+
+    # chain cells that now drive nothing, back to the register that fed them
+    while {[llength $stale]} {
+        set net [lindex $stale end]
+        set stale [lrange $stale 0 end-1]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $passing $inst]} {
+                lappend stale [[$inst findITerm [lindex [dict get $passing $inst] 0]] getNet]
+                dict unset passing $inst
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+}
+puts "scan chains by leaf: $hops_before leaves entered before, $hops_after after; $removed chain cells removed"
 
 detailed_placement
 global_connect
