@@ -24,3 +24,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 23-closure,ADMIT_WINDOW 8,GDS and sign-off slack,1.019,0.000,0.121,3,0 (router),1296802,0.529,66516,staggered spare grid at 2.18% in 131 clusters; repair to a 1.263 ns slew and 60% of each load limit; final report at the corners' capacitance reads 0.942 ns; change 1's paths held 2.0 ns inside the clock
 25-extra-drc,ADMIT_WINDOW 8,the kit's extra DRC rules,,,,,0 (862 rules),,,,0 markers on run 18's GDS (4616 s); the final stepping A (2183 s) and stepping B with both changes (2195 s) and with change 2 (2162 s)
 24-release,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),1.019,0.000,0.121,3,0,1296802,0.529,66516,SIGNOFF PASS for copynet (28) and both stepping B configurations (29 each) from a clean clone of ac94adb with an empty home; --release PASS on all three; stepping B setup 0.833 and 0.822 ns; own checks and layer comparisons pass; 64 min
+26-buffer-classes,ADMIT_WINDOW 8,GDS and sign-off slack,1.002,0.000,0.078,0,0 (router),,,,chains stitched again by clock leaf after the repair behind the tree; routed hold margin 0.05 ns; scan-chain hold cells 473 to 29 and all added repeaters 17186 to 16397; flow final setup 0.979 ns and hold 0.079 ns; electrical and slack pass
