@@ -1,4 +1,4 @@
-Run 26: buffers and delay cells by class
+Run 27: buffers and delay cells by class
 ========================================
 
 Release 1.0 (``ac94adb``) holds 8,149 sg13g2_buf_1, 1,568 sg13g2_dlygate4sd3_1
@@ -85,7 +85,7 @@ dlygate4sd2_1. From the flow's final reports::
 
     release 1.0   setup slow 0.942 ns, tns 0.000 ns; hold slow 0.362 ns
                   setup fast 2.589 ns, tns 0.000 ns; hold fast 0.124 ns
-    run 26        setup slow 0.979 ns, tns 0.000 ns; hold slow 0.244 ns
+    run 27        setup slow 0.979 ns, tns 0.000 ns; hold slow 0.244 ns
                   setup fast 2.622 ns, tns 0.000 ns; hold fast 0.079 ns
 
 Sign-off's slack and electrical checks on the final layout
