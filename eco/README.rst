@@ -87,13 +87,21 @@ Nets and pins tapped in the placed netlist:
    * - ``u_running_adder.reserve_out15``, Q
      - enable
    * - ``u_running_adder.prefix[0][0]``, Q
-     - lone-run gate
-   * - pin B1 of ``_066600_`` (A22OI of the ``run_end[0]`` update), now on
-       ``_004185_`` (inverted ``prefix[0][0]``)
-     - moved to the output of ``end``
-   * - ``_010467_`` (O21AI ``_046678_``, inverted owner bit 15), and its only
-       load, pin B2 of ``_046680_`` (A22OI of the ``out_active[15]`` update)
-     - input of ``active``, and the pin moved to its output
+     - input of ``end`` or ``end_n``
+   * - the pin in ``run_end[0]``'s data cone that carries ``prefix[0][0]``
+       (true or inverted)
+     - moved to the output of ``end`` or ``end_n``
+   * - D of ``u_running_adder.out_active[15]``
+     - its old net goes to ``active``, and the pin moves to its output
+
+In release 2.0 ``run_end`` and ``out_active`` load behind the interval and
+output clock gates, so neither has a hold multiplexer any more. A gated
+register loads only when its gate opens, so the change puts its gate in front
+of the data pin: ``out_active[15]`` takes its old data ANDed with not
+``full``, and ``run_end[0]`` takes the prefix term ORed with ``lone``, which
+is what release 1.0's change wired into the multiplexer inputs. The run count
+and total keep their hold multiplexer on the free clock, so the count split
+below is unchanged.
 
 The scan swap gives the five ``run_count`` flip-flops the both-output twin
 (sg13g2_sdfrbp_1), so Q_N is there but drives nothing. With Q_N available the
@@ -146,7 +154,7 @@ the late cut passes one gate ahead of each bit, and a second O21AI halves the
 load of the cut. A borrow into bit 4 finds the count at 16, so bit 4 is the
 count bit ANDed with no borrow and needs no XOR.
 
-.. list-table:: Change 1, gate list of the ECO script (19 gates)
+.. list-table:: Change 1, gate list of the ECO script (21 gates)
    :header-rows: 1
    :widths: 20 12 68
 
@@ -199,13 +207,25 @@ count bit ANDed with no borrow and needs no XOR.
    * - ``bit4``
      - AND2
      - ``run_cells[4]``, bit 4 and no borrow
-   * - ``end``
-     - A21OI
-     - not ``prefix[0][0]`` and not lone, into the ``run_end[0]`` update. A
-       lone full run is ``full`` and ``ncut_upper``.
+   * - ``lone``
+     - AND2
+     - a lone full run, ``full`` and ``ncut_upper``
+   * - ``end`` or ``end_n``
+     - NOR2 or OR2
+     - ``lone`` with ``prefix[0][0]``, on the tap into ``run_end[0]``: NOR2
+       for a tap on the inverted prefix, OR2 for one on the prefix itself
+   * - ``full_n``
+     - NAND2
+     - not (``reserve_out15`` and ``run_total[4]``)
    * - ``active``
-     - OR2
-     - inverted owner bit or ``full``, into the ``out_active[15]`` update
+     - AND2
+     - old data of ``out_active[15]`` and ``full_n``
+
+``lone`` and ``full_n`` come from the decrement's own cluster, so that the far
+gates at the interval end and at output 15 load none of its nets. Left to the
+wire cost alone, ``end`` and ``full_n`` were placed 1 mm away on the nets of
+``full``, ``ncut_upper`` and ``run_total[4]``, and the change missed setup by
+0.58 ns.
 
 Change 2: invalid table entries
 -------------------------------
@@ -269,7 +289,7 @@ swap now matches the unescaped names, so in the final stepping A database they
 are both-output twins (sg13g2_sdfrbp), and the ECO script takes their Q_N, with
 the same count.
 
-.. list-table:: Change 2, gate list (24 gates), as the ECO script builds it
+.. list-table:: Change 2, gate list (23 gates), as the ECO script builds it
    :header-rows: 1
    :widths: 18 12 70
 
@@ -290,8 +310,9 @@ the same count.
      - ``slot_cycle[3]`` or (``[2]`` and ``[1]``)
    * - ``relief0``
      - BUF
-     - ``slot_cycle[2]`` for ``window`` and for one load that it takes off
-       the register's full net (see ECO scripts)
+     - only where a tapped net is full at the fanout limit: in release 1.0
+       ``slot_cycle[2]`` for ``window`` and for one load that it takes off
+       the register's full net (see ECO scripts). Release 2.0 needs none.
    * - ``invalid``
      - AND2
      - window and any table
@@ -334,9 +355,12 @@ equivalence checker.
      - 26
      - 30
 
-The ECO scripts on the final stepping A database count 19 gates for change 1
-(four more than the hand list, spent on timing) and 24 for change 2, one of
-them a buffer for a net at the fanout limit (run 24).
+The ECO scripts on release 1.0's final stepping A database counted 19 gates
+for change 1 (four more than the hand list, spent on timing) and 24 for change
+2, one of them a buffer for a net at the fanout limit (run 24). On release
+2.0's they count 21 for change 1, whose gated output register takes an AND2
+and a NAND2 where release 1.0's multiplexer took one OR2, and which leaves its
+cluster through ``lone``, and 23 for change 2.
 Each script fails if its count exceeds 30.
 
 The synthesized delta of change 1 sees the count in one polarity only. Both
@@ -357,16 +381,12 @@ Without Q_N it would need an inverter kept on each register for the
 complemented hold and ``previous_count`` loads. Where a register has no Q_N,
 the scripts spend a spare inverter on it, one gate more for each.
 
-The two taps of change 1 that synthesis chose are found by function. For
-``run_end[0]`` the script follows ``prefix[0][0]`` through buffers and
-inverters to the pins whose cone reaches the D pin of ``run_end[0]`` alone,
-and takes an A21OI for a pin on the inverted prefix or an A21O for one on the
-prefix itself. For ``out_active[15]`` it walks back from the D pin to the
-input whose cone holds ``prefix`` registers and neither ``output_event`` nor
-``out_active[15]``, and reads the polarity from the timing arcs on the way. An
-inverted owner term takes the OR2 of the list, a true one an AND2 with a NAND2
-for not ``full``, one gate more. A pin that also reaches other registers stops
-the script.
+The tap of change 1 into ``run_end[0]`` that synthesis chose is found by
+function. The script follows ``prefix[0][0]`` through buffers and inverters to
+the pins whose cone reaches the D pin of ``run_end[0]`` alone, and takes a
+NOR2 for a pin on the inverted prefix or an OR2 for one on the prefix itself.
+A pin that also reaches other registers stops the script. ``out_active[15]``
+is taken at its D pin, which depends on nothing that synthesis chose.
 
 Change 2 takes Q_N of the capture flip-flops of table bit 31 where they have
 it, as in the final stepping A database. Without it the script spends four
@@ -383,11 +403,12 @@ Spare cells needed
      - Types
      - Where
    * - 1
-     - XOR2 4, NAND2B 3, NOR2 3, AND2 2, NAND2 2, O21AI 2, OR2 2, A21OI 1
+     - XOR2 4, NAND2B 3, NOR2 3, AND2 4, NAND2 3, O21AI 2, OR2 2
      - near the running adder's count registers. The clusters within 150 um
-       of the run count carry the whole list. In run 24, 18 gates come from
-       one such cluster and ``active`` from a cluster about 100 um from the
-       ``out_active[15]`` update.
+       of the run count carry the whole list but one AND2 and one OR2, and
+       ``reserve_out15`` and ``run_total`` are moved to the count registers
+       after global placement. ``end`` or ``end_n`` and ``active`` come from
+       clusters near ``run_end[0]`` and ``out_active[15]``.
    * - 2
      - A21O 16
      - one within reach of each translator's output register (east edge).
@@ -402,9 +423,8 @@ Hooks
 
 The count flip-flops, the translators' valid bits and the capture flip-flops
 of table bit 31 have both outputs in the final stepping A database, as change
-1 and change 2 need (5, 16 and 4 registers, run 23). The specification places
-the flag in a spare flip-flop. The kept ``status_flag`` register serves better
-and should be named there instead.
+1 and change 2 need (5, 16 and 4 registers, run 23). The flag is the kept
+``status_flag`` register, as the specification states.
 
 Tests for stepping B
 --------------------

@@ -27,10 +27,13 @@ UNITS = (
     ("table logic", r"g_table\[", 0xe377c2),
     ("configuration and reset", r"u_(config|reset_sync)\.", 0x1a2a6c),
 )
+# clock gates take their own class ahead of the units, and are drawn larger with a frame
+CLOCK_GATES = ("clock gates", r".*\.u_\w*gate\.u_cell$", 0x000000)
+GATE_MARK = 10.0
 SPARES = ("spare clusters", r"spare_\d+_", 0x000000)
 CLOCK_TREE = ("clock tree", r"(clkbuf_|clock_delay|u_clock_mux\.)", 0x555555)
 REPAIR = ("repair buffers", r"(rebuffer|hold|fanout|input|output|load_slew|max_cap|split)\d", 0xb4b4b4)
-NAMED = UNITS + (SPARES, CLOCK_TREE)
+NAMED = (CLOCK_GATES,) + UNITS + (SPARES, CLOCK_TREE)
 
 # fill and decoupling cells are not drawn
 NOT_DRAWN = re.compile(r"sg13g2_(fill|decap)_\d+$")
@@ -293,11 +296,25 @@ def draw(design, masters, classes, path, width, legend, grid, caption):
     palette += [("unassigned", UNTRACED), ("unconnected", UNTRACED)]
     layers = {label: canvas.layer(color) for label, color in palette}
     counts = collections.Counter()
+    gates = []
     for name, label in classes.items():
         if label == "macro":
             continue
+        if label == CLOCK_GATES[0]:
+            gates.append(name)
+            continue
         canvas.box(layers[label], *outline(design["components"][name], masters))
         counts[label] += 1
+
+    # clock gates on top of the rest, as framed squares of GATE_MARK um
+    if gates:
+        gate_layer = canvas.layer(0xffffff, CLOCK_GATES[2], hollow=True, width=2)
+        for name in gates:
+            gx0, gy0, gx1, gy1 = outline(design["components"][name], masters)
+            cx, cy = (gx0 + gx1) / 2, (gy0 + gy1) / 2
+            canvas.box(gate_layer, cx - GATE_MARK / 2, cy - GATE_MARK / 2, cx + GATE_MARK / 2, cy + GATE_MARK / 2)
+        counts[CLOCK_GATES[0]] = len(gates)
+        palette.append((CLOCK_GATES[0], CLOCK_GATES[2]))
 
     label_layer = draw_macros(canvas, design, masters, classes, text_size)
 
@@ -311,7 +328,10 @@ def draw(design, masters, classes, path, width, legend, grid, caption):
         ly = y1 - line
         entries = [(label, color) for label, color in palette if counts[label]] + [("SRAM macro", MACRO_FILL)]
         for label, color in entries:
-            swatch = canvas.layer(color, MACRO_FRAME if label == "SRAM macro" else color)
+            if label == CLOCK_GATES[0]:
+                swatch = canvas.layer(0xffffff, color, hollow=True, width=2)
+            else:
+                swatch = canvas.layer(color, MACRO_FRAME if label == "SRAM macro" else color)
             canvas.box(swatch, lx, ly - line * 0.35, lx + line * 0.7, ly + line * 0.35)
             canvas.text(label_layer, label, lx + line, ly, text_size)
             ly -= line
