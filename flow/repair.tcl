@@ -78,10 +78,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend order $inst
     }
 
-    # the first cell on the way from the last register to scan_out takes the new last register
+    # The last register stays last, so the way to scan_out keeps its cells: it can pass
+    # through the buffer of a functional output port, whose input must not move.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    lassign [chain_source [$bterm getNet] $passing] kind source tail_iterm
+    lassign [chain_source [$bterm getNet] $passing] kind source
     if {$source ne [lindex $order end]} { error "chain $chain does not end at scan_out\[$chain\]" }
+    set last $source
 
     set leaves {}
     set previous ""
@@ -92,9 +94,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict lappend leaves [$leaf getName] $inst
     }
     set order [concat {*}[dict values $leaves]]
-    incr hops_after [dict size $leaves]
-    if {[string match $reset_sync_first [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+    set previous ""
+    foreach inst $order {
+        set leaf [[$inst findITerm $clock_pin] getNet]
+        if {$leaf ne $previous} { incr hops_after }
+        set previous $leaf
     }
 
     # old scan inputs off, new ones on
@@ -112,13 +117,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [odb::dbNet_create $block "[$inst getName]_$output"]
             [$inst findITerm $output] connect $net
         }
-    }
-    if {$tail_iterm ne ""} {
-        $tail_iterm disconnect
-        $tail_iterm connect $net
-    } else {
-        $bterm disconnect
-        $bterm connect $net
     }
 
     # chain cells that now drive nothing, back to the register that fed them

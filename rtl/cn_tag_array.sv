@@ -26,10 +26,7 @@ module cn_tag_array
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic bank_clk;
-    // every row is written on its own gated clock
-    /* verilator lint_off MULTIDRIVEN */
-    logic [9:0] entry [16];
-    /* verilator lint_on MULTIDRIVEN */
+    logic [9:0] row_entry [16];
     logic [3:0] offset;
     logic [3:0] row;
 
@@ -41,8 +38,11 @@ module cn_tag_array
     );
 
     // rows, gated behind the bank
+    // Each row is a register of its own rather than a word of an array, because an
+    // array written on 16 clocks is read as a memory, which sign-off cannot model.
     for (genvar r = 0; r < 16; r++) begin : g_row
       logic row_clk;
+      logic [9:0] entry;
 
       cn_clock_gate u_row_gate (
         .clk         (bank_clk),
@@ -52,14 +52,16 @@ module cn_tag_array
       );
 
       always_ff @(posedge row_clk) begin
-        entry[r] <= tag_entry[10*b +: 10];
+        entry <= tag_entry[10*b +: 10];
       end
+
+      assign row_entry[r] = entry;
     end
 
     // the window's entry in this bank
     assign offset = 4'(b) - head[3:0];
     assign row = 4'((head + {4'd0, offset}) >> 4);
-    assign bank_entry[b] = entry[row];
+    assign bank_entry[b] = row_entry[row];
   end
 
   // rotate to window order
