@@ -48,20 +48,26 @@ module cn_bank_writer
 
   // configuration flag, group and copies minus 1 go to the tag array in cycle 8
   assign tag_write = soc_shift[0];
-  assign tag_entry = {word_shift[0][15], word_shift[0][13:5]};
+  // The tag is held at zero outside its write, because the data pins of the 16 gated
+  // rows behind it spend power at every toggle while their clocks are stopped.
+  assign tag_entry = {word_shift[0][15], word_shift[0][13:5]} & {10{soc_shift[0]}};
 
   // row register, loaded with word 4r+3 at the input
+  // Its data is held at zero between loads, for the same reason as the tag.
+  logic row_load;
   logic row_clk;
+
+  assign row_load = in_valid && slot_cycle[1:0] == 2'd2;
 
   cn_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (in_valid && slot_cycle[1:0] == 2'd2),
+    .enable      (row_load),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    row_data <= {word_shift[2], word_shift[1], word_shift[0], in_data};
+    row_data <= {word_shift[2], word_shift[1], word_shift[0], in_data} & {64{row_load}};
   end
 
   // write state, held for the eight rows of the cell
