@@ -120,13 +120,14 @@ foreach bit {0 1 2 3 4} {
 }
 
 # A lone full run ends at 14: bit 0 of the first interval end, the inverted prefix bit,
-# is cleared. A21OI serves a tap on the inverted prefix, A21O one on the prefix itself.
+# is cleared. NOR2 serves a tap on the inverted prefix, OR2 one on the prefix itself.
+set lone [eco_gate lone and2 A $full B $ncut_upper]
 set prefix [adder_register prefix\[0\]\[0\]]
 foreach tap [taps_into $prefix u_running_adder.run_end\[0\]] {
     lassign $tap iterm inverted
     set name [expr {$inverted ? "end" : "end_n"}]
     if {![dict exists $eco_gates $name]} {
-        eco_gate $name [expr {$inverted ? "a21oi" : "a21o"}] A1 $full A2 $ncut_upper B1 [pin_net $prefix Q]
+        eco_gate $name [expr {$inverted ? "nor2" : "or2"}] A $lone B [pin_net $prefix Q]
     }
     move_pin $iterm [dict get $eco_gates $name output]
 }
@@ -140,7 +141,10 @@ move_pin $active_pin $active
 
 relieve_full_nets
 report_gates 1
-choose_spares
+
+# The lone run and the full run leave the decrement's cluster through gates of their
+# own, so that the far gates at the interval end and output 15 load none of its nets.
+choose_spares {lone full full_n full}
 connect_spares
 route_eco
 check_route

@@ -274,9 +274,19 @@ proc wire_cost {point points} {
     return $cost
 }
 
+# the cluster of a spare, from its name
+proc spare_cluster {spare} {
+    if {![regexp {^spare_(\d+)_} [[lindex $spare 0] getName] -> cluster]} {
+        error "[[lindex $spare 0] getName] is no spare cell"
+    }
+    return $cluster
+}
+
 # Each gate takes the free spare of its type with the least wire to its fixed pins and
 # its neighbours, the gates with most fixed pins first; moves and swaps then shorten it.
-proc choose_spares {} {
+# A gate named in same_cluster takes a spare of its anchor gate's cluster, after the
+# rest, and stays there.
+proc choose_spares {{same_cluster {}}} {
     global eco_gates spare_choice
     set links [gate_links]
     set pool [free_spares]
@@ -293,6 +303,8 @@ proc choose_spares {} {
     set order [lsort -decreasing -command {apply {{a b} {
         expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}
     }}} [lmap name [dict keys $eco_gates] { list $name [dict get $links $name fixed] }]]
+    set anchored [lmap item $order { expr {[dict exists $same_cluster [lindex $item 0]] ? $item : [continue]} }]
+    set order [concat [lmap item $order { expr {[dict exists $same_cluster [lindex $item 0]] ? [continue] : $item} }] $anchored]
     set spare_choice {}
     foreach item $order {
         set name [lindex $item 0]
@@ -300,18 +312,23 @@ proc choose_spares {} {
         if {![dict exists $pool $type] || ![llength [dict get $pool $type]]} {
             error "no free $type spare left for gate $name"
         }
+        set cluster ""
+        if {[dict exists $same_cluster $name]} {
+            set cluster [spare_cluster [dict get $spare_choice [dict get $same_cluster $name]]]
+        }
         set points [link_points $links $name $places]
         set best ""
         set best_cost 1e12
         set index 0
         foreach spare [dict get $pool $type] {
             set cost [wire_cost [lrange $spare 1 2] $points]
-            if {$cost < $best_cost} {
+            if {$cost < $best_cost && ($cluster eq "" || [spare_cluster $spare] eq $cluster)} {
                 set best_cost $cost
                 set best $index
             }
             incr index
         }
+        if {$best eq ""} { error "no free $type spare left in cluster $cluster for gate $name" }
         set spare [lindex [dict get $pool $type] $best]
         dict set pool $type [lreplace [dict get $pool $type] $best $best]
         dict set spare_choice $name $spare
@@ -321,6 +338,7 @@ proc choose_spares {} {
     for {set pass 0} {$pass < 4} {incr pass} {
         set changed 0
         dict for {name gate} $eco_gates {
+            if {[dict exists $same_cluster $name]} continue
             set type [dict get $gate type]
             set current [dict get $spare_choice $name]
             set points [link_points $links $name $places]
@@ -344,6 +362,7 @@ proc choose_spares {} {
             }
             foreach other [dict keys $eco_gates] {
                 if {$other eq $name || [dict get $eco_gates $other type] ne $type} continue
+                if {[dict exists $same_cluster $other]} continue
                 set mine [dict get $spare_choice $name]
                 set theirs [dict get $spare_choice $other]
                 set other_points [link_points $links $other $places]

@@ -28,9 +28,9 @@ set translator_a21o 2
 set translator_reach 150.0
 
 # clusters near the run count registers carry the whole gate list of the
-# reserved-output change (four XOR2, three NAND2B, three NOR2, two each of AND2,
-# NAND2, O21AI and OR2, one A21OI), so that its decrement comes from one cluster
+# reserved-output change (four XOR2, three each of NAND2B, NOR2, AND2 and NAND2, two
+# each of O21AI and OR2), so that its decrement comes from one cluster
 set adder_cells {{*u_running_adder.run_count\[*\]*}}
 set adder_hooks {{*u_running_adder.reserve_out15*} {*u_running_adder.run_total\[*\]*}}
 set adder_reach 150.0
-set adder_extra {xor2 3 nand2b 2 nor2 2 and2 1 nand2 1 o21ai 1 or2 1}
+set adder_extra {xor2 3 nand2b 2 nor2 2 and2 2 nand2 2 o21ai 1 or2 1}
