@@ -753,9 +753,29 @@ count moves by the same 4,000 cells, still further from the estimate of
 The die and every pin stay those of release 1.0 (1622.40 x 2273.04 µm), since
 the routing fabric abuts the east edge and the port blocks the west, built to
 release 1.0's abstract. The recovered area lowers utilization by this
-document's definition from 47.3% to about 44%. The room goes to the channels
-between the queue macros and the tables' channels, where release 1.0's
-congestion and worst paths lay.
+document's definition from 47.3% to 43.3% at the floorplan, and the placed
+cells fill 45.8% of the rows against 49.6% in release 1.0. The zone limits stay
+as they were. Release 1.0's congestion lay over the tag array, whose hold
+multiplexers are gone, and its worst paths into the table captures and
+``queue_ready`` kept over 0.9 ns, so the placer spends the room where it
+lands: the channels between the queue macros stay at 65% and the zones above
+and below the column fall by up to 23 points.
+
+Operand isolation
+-----------------
+
+A gated flip-flop's data pin still spends energy at every toggle while its
+clock is stopped, which the estimate above left out. In the first layout of
+release 2.0 the 2,560 tag array rows, whose data follows the bank writer's
+word register at every word, took 3.08 mW against 0.42 mW in release 1.0,
+where their hold multiplexers kept the pins still. The bank writer therefore
+holds the tag at zero outside its write cycle (10 AND gates a writer) and the
+row data at zero outside its load cycle (64 AND gates a writer). A register
+loads only when its gate opens, and then the AND passes its data, so every
+register holds the same value in every cycle as before.
+
+The measured workload power and cells are in the README and in the records of
+runs 28 and 30.
 
 Scan
 ====
