@@ -54,6 +54,15 @@ def main():
         "control_rule: off",
         "constants: {scan_en: 0, test_mode: 0}",
         "hints: ['in/stages']",
+    ]
+    # A revision that moved load enables into clock gates is compared with each gate
+    # read as the enable of its flip-flops. Register by register (paired), the gates
+    # would otherwise be latches without a partner and leave the proof undecided.
+    if os.environ.get("EQUIV_GATES_AS_ENABLES"):
+        lines.append("clock_gates: as_enables")
+    if os.environ.get("EQUIV_REGISTERS"):
+        lines.append("registers: " + os.environ["EQUIV_REGISTERS"])
+    lines += [
         "budget_wall_s: 1800",
         "threads: " + os.environ.get("THREADS", "4"),
         "report_json: 'report.json'",

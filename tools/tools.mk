@@ -82,3 +82,17 @@ define refute_equivalence
 			echo "found unequal, as expected"; \
 		else echo "FAIL the pairing was not found unequal (exit $$status), see $(1)/check.log"; exit 1; fi
 endef
+
+# a revision whose clock gates took over load enables, against the release: every gate
+# read as the enable of its flip-flops, registers paired one to one by name; $(1) job folder
+define prove_gated_equivalence
+	EQUIV_GATES_AS_ENABLES=1 EQUIV_REGISTERS=paired python3 tools/eqcheck_job.py $(1)
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
+		tail -15 check.log; exit $$status
+endef
+
+# the same pairing found unequal at a pin, with registers free, since a wrong enable leaves
+# the register by register proof undecided (exit 2) rather than unequal; $(1) job folder
+define refute_gated_equivalence
+	EQUIV_GATES_AS_ENABLES=1 $(call refute_equivalence,$(1))
+endef
