@@ -25,3 +25,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 25-extra-drc,ADMIT_WINDOW 8,the kit's extra DRC rules,,,,,0 (862 rules),,,,0 markers on run 18's GDS (4616 s); the final stepping A (2183 s) and stepping B with both changes (2195 s) and with change 2 (2162 s)
 24-release,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),1.019,0.000,0.121,3,0,1296802,0.529,66516,SIGNOFF PASS for copynet (28) and both stepping B configurations (29 each) from a clean clone of ac94adb with an empty home; --release PASS on all three; stepping B setup 0.833 and 0.822 ns; own checks and layer comparisons pass; 64 min
 26-gating-estimate,ADMIT_WINDOW 8,power check of release 1.0 and gating estimate,,,,,,,,,94.088 mW by sign-off's power check on the rebuilt ac94adb; expected 75.9 mW (71.7 to 79.3) and 38844 synthesized cells with 353 new clock gates
+27-revision-equivalence,ADMIT_WINDOW 8,equivalence of revision 2.0 (rtl-gating 77c15f9) with release 1.0,,,,,,,,36290,pass: Yosys paired all 12694 flip-flop bits by name and proved 29906 of 29906 points; the revision's synthesized netlist equal to release 1.0's RTL register by register with the 409 gates read as load enables and equal to its own RTL; a gfc gate enabled one cycle late found by both (64 points; out_data[104])
