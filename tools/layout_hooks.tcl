@@ -7,8 +7,8 @@ set global_route_options {-keep_to_tracks}
 # margins of placement: each round places and routes its cells, extracts again and is
 # undone if it made things worse.
 proc repair_routed {rules} {
-    global hold_margin slew_margin cap_margin routing_layer_bottom routing_layer_top
-    repair_routed_timing -hold_margin $hold_margin \
+    global hold_margin routed_setup_margin slew_margin cap_margin routing_layer_bottom routing_layer_top
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $routed_setup_margin \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $routing_layer_bottom -top_routing_layer $routing_layer_top]
