@@ -36,7 +36,7 @@ if {$spares_off_tree} { error "$spares_off_tree spare flip-flops are not on a le
 if {$spares_gated} { error "$spares_gated spare flip-flops sit behind a clock gate" }
 
 # Delay cells between the clock mux and the first tree buffer make up the agreed
-# insertion delay. Each round keeps the cell that comes nearest the target without
+# insertion delay. Each round keeps the cell that comes nearest the aim without
 # passing it, and a last cell may pass it if that ends nearer. The tree is timed on
 # global routes, because placement estimates read its wires 0.17 ns slower than
 # extraction.
@@ -74,17 +74,17 @@ while {!$passing} {
         remove_buffers [list $inst]
         global_route -end_incremental
         estimate_parasitics -global_routing
-        if {$mean <= $insertion_target && $mean > $below_mean} {
+        if {$mean <= $insertion_aim && $mean > $below_mean} {
             set below $cell
             set below_mean $mean
-        } elseif {$mean > $insertion_target && $mean < $above_mean} {
+        } elseif {$mean > $insertion_aim && $mean < $above_mean} {
             set above $cell
             set above_mean $mean
         }
     }
     if {$below ne ""} {
         set cell $below
-    } elseif {$above ne "" && $above_mean - $insertion_target < $insertion_target - $now} {
+    } elseif {$above ne "" && $above_mean - $insertion_aim < $insertion_aim - $now} {
         set cell $above
         set passing 1
     } else {

@@ -7,6 +7,9 @@ set macro_clock_pin A_CLK
 # insertion delay agreed with the neighbouring blocks, as the mean over the port
 # registers at the slow corner
 set insertion_target 2.5
+# The tree stage aims below the target, because the repair and the routed wires
+# behind it added 0.11 to 0.23 ns to the mean in the gated design (run 28).
+set insertion_aim 2.35
 set insertion_tolerance 0.25
 set insertion_limit 3.0
 set skew_limit 0.6
