@@ -1,4 +1,4 @@
-Run 27: equivalence of revision 2.0 with release 1.0
+Run 31: equivalence of revision 2.0 with release 1.0
 ====================================================
 
 Revision 2.0 (branch ``rtl-gating`` at ``77c15f9``, whose RTL is that of

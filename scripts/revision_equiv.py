@@ -23,6 +23,10 @@ BOXES = ("cn_sram_queue", "cn_sram_table")
 FUNCTIONAL = ("test_mode", "scan_en")
 CLOCK = "clk"
 FLIP_FLOPS = ("$dff", "$aldff", "$adff", "$dffe", "$aldffe", "$adffe")
+# Release 2.0 keeps each tag array row in a register of its own, where release 1.0
+# had one array of 16 rows a bank, which reads as one wire with row 0 at the top.
+ROWS = "u_queue.u_tag_array.g_bank[{bank}].g_row[{row}].entry"
+ROW_ARRAY = "u_queue.u_tag_array.g_bank[{bank}].entry"
 
 
 class ProofError(Exception):
@@ -196,6 +200,23 @@ def elaborate(side, folder, work):
         if cell.type.str().lstrip("\\") in BOXES:
             if aliases(bits(port(cell, "clk"))[0]) != clock:
                 raise ProofError(f"{side}: {cell.name.str()} is not on clk")
+
+    # rows of the tag array under the release's array name
+    banks = 0
+    for bank in range(16):
+        rows = [module.wire(name("\\" + ROWS.format(bank=bank, row=row))) for row in range(16)]
+        if not any(rows):
+            continue
+        if not all(rows):
+            raise ProofError(f"{side}: bank {bank} of the tag array lacks rows")
+        joined = ys.SigSpec()
+        for wire in reversed(rows):
+            joined.append(ys.SigSpec(wire))
+        array = module.addWire(name("\\" + ROW_ARRAY.format(bank=bank)), joined.size())
+        module.connect(ys.SigSpec(array), joined)
+        banks += 1
+    if banks not in (0, 16):
+        raise ProofError(f"{side}: {banks} banks of the tag array have rows")
 
     ys.run_pass("opt_clean", rtlil)
     registers = register_names(module)
