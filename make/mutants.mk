@@ -5,8 +5,8 @@ MUTANT_PROOFS ?= build/mutants_work/proofs
 MUTANT_PROOF_SECONDS ?= 1200
 MUTANT_BOUND_DEPTH ?= 80
 MUTANT_BOUND_SECONDS ?= 1200
-MUTANT_SURVIVORS := 5 29 96 100 104 109
-MUTANT_CONTROLS := 30 5x 29x
+MUTANT_SURVIVORS := 1 4 94 95 102 104 107
+MUTANT_CONTROLS := 22 101x 4x 94x 107t
 MUTANT_PROOF_SCRIPTS := $(wildcard scripts/mutant_proofs/*.py) scripts/mutant_proofs/cells.v
 
 prove_mutant = mkdir -p $(MUTANT_PROOFS) && \
@@ -25,13 +25,8 @@ mutant-proof-controls: $(addprefix mutant-proof-,$(MUTANT_CONTROLS))
 $(addprefix mutant-proof-,$(MUTANT_SURVIVORS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
 	@$(call prove_mutant,$*,equal)
 
-# Mutant 29 has no inductive proof. Its bound reaches 95 cycles in the time
-# given, past the copies of the first two slots that admit cells.
-mutant-proof-29: MUTANT_PROOF_SECONDS = 300
-mutant-proof-29: MUTANT_BOUND_DEPTH = 160
-mutant-proof-29: MUTANT_BOUND_SECONDS = 3000
-
-# mutants that change a pin, so their proofs must fail
+# mutants that change a pin, so their proofs must fail, and mutant 107
+# with test mode allowed, where it enables the macro
 $(addprefix mutant-proof-,$(MUTANT_CONTROLS)): MUTANT_PROOF_SECONDS = 300
 $(addprefix mutant-proof-,$(MUTANT_CONTROLS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
 	@$(call prove_mutant,$*,differ)

@@ -1,12 +1,20 @@
 """Cut the elaborated block for a proof and write the miter around two of them.
 
-cut() works on the flattened design that the elaborate script writes as JSON.
-Flip-flops behind a clock gate get the gate's enable instead, because the
-proof runs on one clock: a latch-based gate passes an edge exactly when
-GATE or SCE is high at the end of the cycle. The clock multiplexer is removed
-and every flip-flop runs on the clk pin, so test mode is the same function on
-the same clock. Every macro is cut out: its inputs become outputs of the block
-and its read data an input, which the miter drives from its own macro model.
+The proof runs on one clock. load_enables() works on the flattened design
+before its memories are mapped, and turns every clock gate into a load
+enable: a latch-based gate passes an edge exactly when GATE or SCE is high at
+the end of the cycle, and a gate behind another gate passes one when both
+enables are high. A flip-flop on a gated clock gets a hold multiplexer, and a
+memory write port has the enable added to its own, so both run on the gate's
+root clock. This must come before the memories are mapped, because the rows
+of a tag array bank are written on 16 gated clocks, and a memory whose write
+ports have different clocks is left unmapped.
+
+cut() works on the mapped design that the elaborate script writes as JSON.
+The clock multiplexer is removed and every flip-flop runs on the clk pin, so
+test mode is the same function on the same clock. Every macro is cut out:
+its inputs become outputs of the block and its read data an input, which the
+miter drives from its own macro model.
 
 Flip-flops without an asynchronous reset power up to any value. Each gets a
 multiplexer on its output that shows a free input in the first cycle, and the
@@ -39,6 +47,120 @@ def binary(value, width=32):
     return format(value, f"0{width}b")
 
 
+def free_bits(module):
+    """A function that hands out net numbers that the module does not use."""
+    used = [bit for port in module["ports"].values() for bit in port["bits"] if isinstance(bit, int)]
+    for cell in module["cells"].values():
+        for bits in cell["connections"].values():
+            used.extend(bit for bit in bits if isinstance(bit, int))
+    next_bit = max(used) + 1
+
+    def new_bits(width):
+        nonlocal next_bit
+        bits = list(range(next_bit, next_bit + width))
+        next_bit += width
+        return bits
+
+    return new_bits
+
+
+def logic_cell(kind, a, b, y):
+    return {
+        "hide_name": 1,
+        "type": kind,
+        "parameters": {"A_SIGNED": binary(0), "B_SIGNED": binary(0),
+                       "A_WIDTH": binary(len(a)), "B_WIDTH": binary(len(b)),
+                       "Y_WIDTH": binary(len(y))},
+        "port_directions": {"A": "input", "B": "input", "Y": "output"},
+        "connections": {"A": a, "B": b, "Y": y},
+    }
+
+
+def load_enables(design, top):
+    module = design["modules"][top]
+    cells = module["cells"]
+    new_bits = free_bits(module)
+
+    muxes = [cell for cell in cells.values() if cell["type"] == CLOCK_MUX_CELL]
+    if len(muxes) != 1:
+        raise CutError(f"expected one clock multiplexer, found {len(muxes)}")
+    core_clock = muxes[0]["connections"]["X"][0]
+
+    gates = {cell["connections"]["GCLK"][0]: name
+             for name, cell in cells.items() if cell["type"] == GATE_CELL}
+    enables = {}
+
+    def enable_of(clock):
+        if clock in enables:
+            return enables[clock]
+        name = gates[clock]
+        connections = cells[name]["connections"]
+        own = new_bits(1)
+        cells[f"$proof$enable${name}"] = logic_cell("$or", connections["GATE"], connections["SCE"], own)
+        parent = connections["CLK"][0]
+        if parent in gates:
+            both = new_bits(1)
+            cells[f"$proof$chain${name}"] = logic_cell("$and", enable_of(parent), own, both)
+            own = both
+        elif parent != core_clock:
+            raise CutError(f"clock gate {name} is on neither the core clock nor a gate")
+        enables[clock] = own
+        return own
+
+    for clock in gates:
+        enable_of(clock)
+    for name in gates.values():
+        del cells[name]
+
+    flops = 0
+    ports = 0
+    for name in list(cells):
+        cell = cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind == "$memwr_v2":
+            source = connections["CLK"][0]
+            if source not in enables:
+                continue
+            if int(cell["parameters"]["CLK_ENABLE"], 2) != 1 or int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+                raise CutError(f"{name}: write port on a gated clock is not a rising-edge port")
+            width = len(connections["EN"])
+            enable = new_bits(width)
+            cells[f"$proof$write${name}"] = logic_cell("$and", connections["EN"], enables[source] * width, enable)
+            connections["EN"] = enable
+            connections["CLK"] = [core_clock]
+            ports += 1
+        elif kind == "$memrd_v2":
+            if int(cell["parameters"]["CLK_ENABLE"], 2) and connections["CLK"][0] in enables:
+                raise CutError(f"{name}: read port on a gated clock")
+        elif "CLK" in connections and connections["CLK"][0] in enables:
+            if kind not in ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre"):
+                raise CutError(f"{name}: {kind} on a gated clock")
+            if int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+                raise CutError(f"{name}: falling-edge flip-flop on a gated clock")
+            source = connections["CLK"][0]
+            width = len(connections["D"])
+            data = new_bits(width)
+            cells[f"$proof$hold${name}"] = {
+                "hide_name": 1,
+                "type": "$mux",
+                "parameters": {"WIDTH": binary(width)},
+                "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                "connections": {"A": connections["Q"], "B": connections["D"],
+                                "S": enables[source], "Y": data},
+            }
+            connections["D"] = data
+            connections["CLK"] = [core_clock]
+            flops += 1
+
+    # a gated clock that is read as data would lose its meaning
+    for name, cell in cells.items():
+        for pin, bits in cell["connections"].items():
+            if any(bit in enables for bit in bits):
+                raise CutError(f"{name}: pin {pin} still reads a gated clock")
+    return {"clock_gates": len(gates), "gated_flops": flops, "write_ports": ports}
+
+
 def frontier_bits(module, patterns):
     """Bits of the registers whose names match, in name order."""
     bits = []
@@ -54,18 +176,7 @@ def cut(design, top, frontier=(), shadow=False, observe=(), reset_cells=()):
     module = design["modules"][top]
     cells = module["cells"]
     ports = module["ports"]
-    used = [bit for port in ports.values() for bit in port["bits"] if isinstance(bit, int)]
-    for cell in cells.values():
-        for bits in cell["connections"].values():
-            used.extend(bit for bit in bits if isinstance(bit, int))
-    next_bit = max(used) + 1
-
-    def new_bits(width):
-        nonlocal next_bit
-        bits = list(range(next_bit, next_bit + width))
-        next_bit += width
-        return bits
-
+    new_bits = free_bits(module)
     clock = ports["clk"]["bits"][0]
 
     # clock multiplexer
@@ -75,52 +186,19 @@ def cut(design, top, frontier=(), shadow=False, observe=(), reset_cells=()):
     core_clock = cells[muxes[0]]["connections"]["X"][0]
     del cells[muxes[0]]
 
-    # clock gates
-    enables = {}
-    for name in [name for name, cell in cells.items() if cell["type"] == GATE_CELL]:
-        connections = cells[name]["connections"]
-        if connections["CLK"][0] != core_clock:
-            raise CutError(f"clock gate {name} is not on the core clock")
-        enable = new_bits(1)
-        cells[f"$proof$enable${name}"] = {
-            "hide_name": 1,
-            "type": "$or",
-            "parameters": {"A_SIGNED": binary(0), "B_SIGNED": binary(0),
-                           "A_WIDTH": binary(1), "B_WIDTH": binary(1), "Y_WIDTH": binary(1)},
-            "port_directions": {"A": "input", "B": "input", "Y": "output"},
-            "connections": {"A": connections["GATE"], "B": connections["SCE"], "Y": enable},
-        }
-        enables[connections["GCLK"][0]] = enable
-        del cells[name]
-
     # flip-flops onto the clk pin
-    gated = 0
     for name in list(cells):
         cell = cells[name]
         kind = cell["type"]
-        if kind in (GATE_CELL, CLOCK_MUX_CELL):
-            continue
+        if kind == GATE_CELL:
+            raise CutError(f"{name}: clock gate left after load_enables")
         if kind.startswith("$") and ("ff" in kind or "latch" in kind or kind == "$sr"):
             if kind != "$dff":
                 raise CutError(f"{name}: flip-flop type {kind} left after the unmapping passes")
             if int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
                 raise CutError(f"{name}: falling-edge flip-flop")
-            source = cell["connections"]["CLK"][0]
-            if source in enables:
-                width = len(cell["connections"]["D"])
-                data = new_bits(width)
-                cells[f"$proof$hold${name}"] = {
-                    "hide_name": 1,
-                    "type": "$mux",
-                    "parameters": {"WIDTH": binary(width)},
-                    "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
-                    "connections": {"A": cell["connections"]["Q"], "B": cell["connections"]["D"],
-                                    "S": enables[source], "Y": data},
-                }
-                cell["connections"]["D"] = data
-                gated += 1
-            elif source != core_clock:
-                raise CutError(f"{name}: clocked by neither the core clock nor a clock gate")
+            if cell["connections"]["CLK"][0] != core_clock:
+                raise CutError(f"{name}: not on the core clock")
             cell["connections"]["CLK"] = [clock]
 
     # power-up values of the flip-flops that no asynchronous reset sets
@@ -227,12 +305,13 @@ def cut(design, top, frontier=(), shadow=False, observe=(), reset_cells=()):
     leftover = sorted({cell["type"] for cell in cells.values() if not cell["type"].startswith("$")})
     if leftover:
         raise CutError(f"cells left that the proof cannot model: {leftover}")
-    return {"macros": macros, "gated_flops": gated, "clock_gates": len(enables),
+    return {"macros": macros,
             "frontier": len(ports["frontier"]["bits"]) if "frontier" in ports else 0,
             "power_up": [(name, index) for name, index, _ in power_up]}
 
 
-def write_top(path, gold_ports, gate_ports, macros, macro_mode, lemmas=(), power_up=((), ())):
+def write_top(path, gold_ports, gate_ports, macros, macro_mode, lemmas=(), power_up=((), ()),
+              grounded=()):
     """Write the miter. Its output bad rises when a pin differs.
 
     The static mode pins keep the value of the first cycle, and the reset
@@ -245,7 +324,8 @@ def write_top(path, gold_ports, gate_ports, macros, macro_mode, lemmas=(), power
     Lemmas are proved with the rest and name the observed nets as
     gold_observe_N and gate_observe_N. power_up lists the unreset flip-flop
     bits of either side, and bits of the same name share one start value, as
-    do the read data of the two sides' macros.
+    do the read data of the two sides' macros. Pins named in grounded are
+    held at 0 from the first cycle.
     """
     suffixes = ("men", "wen", "ren", "addr", "din", "dout")
     internal = {f"{short}_{suffix}" for short, _, _ in macros for suffix in suffixes}
@@ -289,6 +369,10 @@ def write_top(path, gold_ports, gate_ports, macros, macro_mode, lemmas=(), power
     lines.append("")
     static = [name for name, _ in inputs if name in STATIC_PINS]
     for name in static:
+        if name in grounded:
+            lines.append(f"  wire {name}_held = 1'b0;")
+            lines.append("")
+            continue
         lines.append(f"  reg {name}_first = 1'b0;")
         lines.append(f"  wire {name}_held = started ? {name}_first : {name};")
         lines.append("")
@@ -405,8 +489,7 @@ def main():
     design["modules"] = {arguments.top: design["modules"][arguments.top]}
     with open(arguments.target, "w") as file:
         json.dump(design, file)
-    print(f"cut: {len(summary['macros'])} macros, {summary['clock_gates']} clock gates,"
-          f" {summary['gated_flops']} gated flip-flop cells, {summary['frontier']} frontier bits")
+    print(f"cut: {len(summary['macros'])} macros, {summary['frontier']} frontier bits")
 
 
 if __name__ == "__main__":

@@ -21,6 +21,12 @@ READER_PARAMETER = (
     "module cn_bank_reader\n  import cn_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n) (\n",
 )
 
+SRAM_PARAMETER = (
+    "rtl/cn_sram_queue.sv",
+    "module cn_sram_queue (\n",
+    "module cn_sram_queue #(\n  parameter bit MUTANT = 1'b0\n) (\n",
+)
+
 WRITE_LOAD = """\
     end else if (slot_aligned && slot_cycle == CYCLE_WRITE_LOAD) begin
       write_active <= soc_shift[2];
@@ -28,16 +34,9 @@ WRITE_LOAD = """\
     end
 """
 
-READ_LOAD = """\
-    end else if (read_event) begin
-      for (int b = 0; b < 16; b++) begin
-        read_active[b] <= {1'b0, run_index[b]} < run_count;
-        read_row[b] <= 4'((run_head + {4'd0, run_index[b]}) >> 4);
-        lane_start[4*b +: 4] <= run_start[4*run_index[b] +: 4];
-        lane_end[4*b +: 4] <= run_end[4*run_index[b] +: 4];
-      end
-    end
-"""
+READ_ROW = "        read_row[b] <= 4'((run_head + {4'd0, run_index[b]}) >> 4);\n"
+
+LANE_ENABLE = "      .enable      (read_active[i] | lane_valid[i]),\n"
 
 CAPTURE_ENABLE = """\
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,34 +48,39 @@ CAPTURE_ENABLE = """\
   end
 """
 
-OWNER_STEP = """\
-        if (owner[o][j]) begin
-          owner_active[o] = in_run[j];
-          owner_group[o] = group[j];
-          owner_start[o] = interval_start[j];
-        end
-"""
 
-MUTANTS = {
-    # write_row of bank 5, bit 3 of the load multiplexer output inverted
-    "5": [
+def writer_row_toggle(load_inverted):
+    """write_row of bank 5 inverted in bit 3 while it holds, and at the load if asked."""
+    load = "write_row <= arrival_row ^ {MUTANT, 3'd0};" if load_inverted else "write_row <= arrival_row;"
+    return [
         WRITER_PARAMETER,
         ("rtl/cn_queue.sv", "    cn_bank_writer u_writer (\n",
          "    cn_bank_writer #(.MUTANT(b == 5)) u_writer (\n"),
         ("rtl/cn_bank_writer.sv", WRITE_LOAD,
-         WRITE_LOAD.replace("write_row <= arrival_row;",
-                            "write_row <= arrival_row ^ {MUTANT, 3'd0};")
+         WRITE_LOAD.replace("write_row <= arrival_row;", load)
          .replace("    end\n", "    end else begin\n"
                   "      write_row <= write_row ^ {MUTANT, 3'd0};\n    end\n")),
+    ]
+
+
+MUTANTS = {
+    # bit 0 of run_index[14] inverted in the read_row sum
+    "1": [
+        ("rtl/cn_queue.sv", READ_ROW,
+         READ_ROW.replace("run_index[b]}", "run_index[b] ^ {3'd0, b == 14}}")),
     ],
-    # owner search, owner_active of output 3 after window position 2 stuck at 1
-    "29": [
-        ("rtl/cn_running_adder.sv", OWNER_STEP,
-         OWNER_STEP + "        if (o == 3 && j == 2) begin\n"
-         "          owner_active[o] = 1'b1;\n        end\n"),
+    # write_row of bank 5, bit 3 of the load multiplexer output inverted
+    "4": writer_row_toggle(True),
+    # gate of lane 1 of queue macro 0 always on
+    "94": [
+        READER_PARAMETER,
+        ("rtl/cn_queue.sv", "    cn_bank_reader u_reader (\n",
+         "    cn_bank_reader #(.MUTANT(m == 0)) u_reader (\n"),
+        ("rtl/cn_bank_reader.sv", LANE_ENABLE,
+         "      .enable      (read_active[i] | (MUTANT && i == 1 ? 1'b1 : lane_valid[i])),\n"),
     ],
     # capture_enable of queue macro 5 without reset
-    "96": [
+    "95": [
         READER_PARAMETER,
         ("rtl/cn_queue.sv", "    cn_bank_reader u_reader (\n",
          "    cn_bank_reader #(.MUTANT(m == 5)) u_reader (\n"),
@@ -89,55 +93,52 @@ MUTANTS = {
          + "".join("  " + line + "\n" for line in CAPTURE_ENABLE.splitlines())
          + "  end\n"),
     ],
-    # lane_start loaded in every cycle
-    "100": [
-        ("rtl/cn_queue.sv", READ_LOAD,
-         "    end else begin\n"
-         "      if (read_event) begin\n"
-         "        for (int b = 0; b < 16; b++) begin\n"
-         "          read_active[b] <= {1'b0, run_index[b]} < run_count;\n"
-         "          read_row[b] <= 4'((run_head + {4'd0, run_index[b]}) >> 4);\n"
-         "          lane_end[4*b +: 4] <= run_end[4*run_index[b] +: 4];\n"
-         "        end\n"
-         "      end\n"
-         "      for (int b = 0; b < 16; b++) begin\n"
-         "        lane_start[4*b +: 4] <= run_start[4*run_index[b] +: 4];\n"
-         "      end\n"
-         "    end\n"),
-    ],
     # reg_valid stuck at 1
-    "104": [
+    "102": [
         ("rtl/cn_config.sv", "      reg_valid <= busy && word == 4'd4 && op[1];\n",
          "      reg_valid <= 1'b1;\n"),
     ],
     # read strobe of queue macro 0 in every read phase
-    "109": [
+    "104": [
         ("rtl/cn_queue.sv", "        read <= slot_aligned && enable_next && !write_next;\n",
          "        read <= (m == 0 ? 1'b1 : slot_aligned && enable_next) && !write_next;\n"),
     ],
+    # macro_enable of queue macro 4 stuck at 1
+    "107": [
+        SRAM_PARAMETER,
+        ("rtl/cn_queue.sv", "    cn_sram_queue u_sram (\n",
+         "    cn_sram_queue #(.MUTANT(m == 4)) u_sram (\n"),
+        ("rtl/cn_sram_queue.sv", "  assign macro_enable = enable & ~test_mode;\n",
+         "  assign macro_enable = MUTANT ? 1'b1 : enable & ~test_mode;\n"),
+    ],
 }
+# mutant 107 once more, with test mode allowed
+MUTANTS["107t"] = MUTANTS["107"]
 
 # known to change the pins, so a proof of these must fail
 CONTROLS = {
-    # mutant 30 of the same draw, caught by the testbench
-    "30": [
-        ("rtl/cn_translator.sv", "      word <= {word[1:0], bn_valid && bn_soc};\n",
-         "      word <= {word[1:0], bn_valid && (OUTPUT_NUMBER == 4 ? !bn_soc : bn_soc)};\n"),
+    # mutant 22 of the same draw, caught by the testbench: bit 3 of the read
+    # row of bank 0 stuck at 1
+    "22": [
+        ("rtl/cn_queue.sv", READ_ROW,
+         READ_ROW.replace(" >> 4);", " >> 4) | {b == 0, 3'd0};")),
     ],
-    # mutant 5 toggling without the inverted load, so its writes go to the wrong row
-    "5x": [
-        WRITER_PARAMETER,
-        ("rtl/cn_queue.sv", "    cn_bank_writer u_writer (\n",
-         "    cn_bank_writer #(.MUTANT(b == 5)) u_writer (\n"),
-        ("rtl/cn_bank_writer.sv", WRITE_LOAD,
-         WRITE_LOAD.replace("    end\n", "    end else begin\n"
-                            "      write_row <= write_row ^ {MUTANT, 3'd0};\n    end\n")),
+    # the bank gate above mutant 101's row gates always on, so the row of the
+    # bank's last write takes every later word of the cell
+    "101x": [
+        ("rtl/cn_tag_array.sv", "      .enable      (tag_write[b]),\n",
+         "      .enable      (tag_write[b] || b == 0),\n"),
     ],
-    # mutant 29 stuck at 0 instead of 1, which drops the lookup of a copy
-    "29x": [
-        ("rtl/cn_running_adder.sv", OWNER_STEP,
-         OWNER_STEP + "        if (o == 3 && j == 2) begin\n"
-         "          owner_active[o] = 1'b0;\n        end\n"),
+    # mutant 4 toggling without the inverted load, so its writes go to the wrong row
+    "4x": writer_row_toggle(False),
+    # gate of lane 1 of queue macro 0 open only while the lane is valid, so
+    # the lane misses the load of its first word
+    "94x": [
+        READER_PARAMETER,
+        ("rtl/cn_queue.sv", "    cn_bank_reader u_reader (\n",
+         "    cn_bank_reader #(.MUTANT(m == 0)) u_reader (\n"),
+        ("rtl/cn_bank_reader.sv", LANE_ENABLE,
+         "      .enable      ((MUTANT && i == 1 ? 1'b0 : read_active[i]) | lane_valid[i]),\n"),
     ],
 }
 

@@ -7,8 +7,11 @@ when the two sides use a macro differently. Both sides start in reset: the
 reset synchroniser and every register with an asynchronous reset start at
 zero, and every other register and macro output starts at a free value that
 the two sides share. Every input is free in every cycle, except that the
-first cycle asserts the reset and that test_mode and scan_en, which are
-static pins, keep the value of the first cycle.
+first cycle asserts the reset, that test_mode, a static pin, keeps the value
+of the first cycle, and that scan_en is held at 0. The RTL has no scan
+chains, so with scan_en at 1 every clock gate would open and every gated
+register load at every edge, which no netlist does: there the flip-flops
+shift their chains instead, and the scan shift simulation checks that.
 
 The miter is reduced by signal correspondence and then given to property
 directed reachability. A proof there holds for every input sequence. If it
@@ -38,6 +41,13 @@ read_slang --top {top} --ignore-assertions {files}
 hierarchy -top {top}
 proc
 flatten
+opt_clean
+write_json {front}
+"""
+
+# after the clock gates have become load enables
+MAP = """\
+read_json {front}
 memory -nomap
 memory_map
 opt_clean
@@ -72,14 +82,15 @@ write_aiger -map {map} {aiger}
 """
 
 # With the default conflict limit, signal correspondence kept 23,448 of the
-# 25,146 registers of mutant 109's miter, and pdr then found no proof.
+# 25,146 registers of release 1.0's mutant 109 miter, and pdr then found no
+# proof. The bounded check uses the same limit.
 PROVE = "read {aiger}; print_stats; &get -n; &scorr -C 1000; &put; print_stats; pdr -T {seconds}; print_status"
-BOUND = "read {aiger}; print_stats; &get -n; &scorr; &put; print_stats; bmc3 -F {depth} -T {seconds}; print_status"
+CONSTANT = "read {aiger}; &get -n; &scorr -C 1000; &put; print_stats; dsat; print_status"
+BOUND = "read {aiger}; print_stats; &get -n; &scorr -C 1000; &put; print_stats; bmc3 -F {depth} -T {seconds}; print_status"
 
 
 # the first banyan stage zeroes the data of invalid lanes
 BANYAN_INPUT = r"u_banyan\.g_stage\[0\]\.g_element\[\d\]\.u_element\.(out_data|out_valid|out_soc|route_held)"
-ALL_LANES = r"u_queue\.g_macro\[\d\]\.u_reader\.g_lane\[\d\]\.serial"
 
 # The mutant reads the original's macro data, so every macro access must
 # agree as well as the pins. A mutant whose change is hidden only further on
@@ -127,55 +138,55 @@ def reader_lemmas(macro):
     ]
 
 
-def lane_starts(side):
-    """Every bank's lane_start equals the interval start of its run index."""
-    terms = []
-    for bank in range(16):
-        index = f"4'd{bank} - {{gold:u_queue.run_head}}[3:0]"
-        terms.append(f"{{{side}:u_queue.lane_start}}[{4 * bank} +: 4]"
-                     f" == {{gold:u_queue.run_start}}[{{{index}, 2'b00}} +: 4]")
-    return "(" + " && ".join(terms) + ")"
-
-
-def plan(macros="tied", frontier=(), lemmas=()):
-    return {"macros": macros, "frontier": list(frontier), "lemmas": list(lemmas)}
+def plan(macros="tied", frontier=(), lemmas=(), functional=False):
+    grounded = ("scan_en", "test_mode") if functional else ("scan_en",)
+    return {"macros": macros, "frontier": list(frontier), "lemmas": list(lemmas),
+            "functional": functional, "grounded": grounded}
 
 
 WRITER = "u_queue.g_writer[5].u_writer"
+LANE = "u_queue.g_macro[0].u_reader"
 
 PLANS = {
+    # the low nibble of the sum is 14 or 30 with the original's bit and 13, 15,
+    # 29 or 31 with the mutant's, so the carry into read_row is the same
+    "1": plan(),
     # bit 3 of the mutant's row is inverted in odd slot cycles after a load,
     # and the odd bank's write address is formed in even ones
-    "5": plan(lemmas=[
+    "4": plan(lemmas=[
         f"{{gold:{WRITER}.write_row}}[2:0] == {{gate:{WRITER}.write_row}}[2:0]",
         f"({{gold:{WRITER}.write_row}}[3] ^ {{gate:{WRITER}.write_row}}[3]) == {CYCLE}[0]"
         f" || !{{gold:{WRITER}.write_active}}",
         f"!{{gold:{WRITER}.write_active}} || {ALIGNED}"]),
-    # the mutant reads a table that the original leaves idle
-    "29": plan("model"),
-    "96": plan(frontier=[BANYAN_INPUT], lemmas=reader_lemmas(5) + [
+    # the lane shifts while invalid, and loads alike in both when it turns valid
+    "94": plan(frontier=[BANYAN_INPUT], lemmas=[
+        f"{{gold:{LANE}.g_lane[1].serial}} == {{gate:{LANE}.g_lane[1].serial}}"
+        f" || !{{gold:{LANE}.lane_valid}}[1]",
+        f"{{gold:{LANE}.lane_valid}} == {{gate:{LANE}.lane_valid}}"]),
+    "95": plan(frontier=[BANYAN_INPUT], lemmas=reader_lemmas(5) + [
         "{gold:u_queue.g_macro[5].u_reader.capture_enable}"
         " == {gate:u_queue.g_macro[5].u_reader.capture_enable} || !{gold:core_rst_n}"]),
-    "100": plan(frontier=[ALL_LANES], lemmas=[
-        f"!{ALIGNED} || {CYCLE} == 5'd13 || " + lane_starts("gate"),
-        f"!{ALIGNED} || {CYCLE} < 5'd17 || {CYCLE} > 5'd21 || " + lane_starts("gold"),
-        f"!{{gold:u_running_adder.interval_event}} || {ALIGNED} && {CYCLE} == 5'd12",
-        f"!{{gold:u_running_adder.admit_event}} || {ALIGNED} && {CYCLE} == 5'd11",
-        f"!{{gold:u_running_adder.window_event}} || {ALIGNED} && {CYCLE} == 5'd10",
-        f"{ALIGNED} || {CYCLE} == 5'd0"]),
-    "104": plan(lemmas=[
+    # every write on the register bus comes with reg_valid in the original too
+    "102": plan(lemmas=[
         "!({gold:u_config.busy} && {gold:u_config.word} == 4'd5 && {gold:u_config.op} >= 2'd2)"
         " || {gold:u_config.reg_valid} && {gate:u_config.reg_valid}",
+        "!{gold:u_config.reg_write} || {gold:u_config.reg_valid}",
+        "{gold:u_running_adder.reserve_out15} == {gate:u_running_adder.reserve_out15}",
         "{gold:u_config.read_low} == {gate:u_config.read_low}",
     ] + [f"!({CONFIG_READ} && {{gold:u_config.word}} == 4'd6)"
          f" || {{gold:{slave}}} == {{gate:{slave}}}" for slave in SLAVES]),
-    "109": plan(frontier=[BANYAN_INPUT], lemmas=reader_lemmas(0) + [
+    "104": plan(frontier=[BANYAN_INPUT], lemmas=reader_lemmas(0) + [
         f"!{{gate:u_queue.g_macro[0].read}} || {ALIGNED} && {CYCLE}[1]",
         f"!{{gate:u_queue.g_macro[0].u_reader.capture_enable}}"
         f" || {ALIGNED} && ({CYCLE}[1:0] == 2'd3 || {CYCLE}[1:0] == 2'd0)"]),
-    "30": plan(),
-    "5x": plan(),
-    "29x": plan("model"),
+    # A_MEN of macro 4 differs only in cycles without a read or write in
+    # functional mode, and the macro is accessed in test mode
+    "107": plan(functional=True),
+    "107t": plan(),
+    "22": plan(),
+    "101x": plan(),
+    "4x": plan(),
+    "94x": plan(),
 }
 
 
@@ -205,15 +216,36 @@ def elaborate(name, work, design, root):
     source = work / f"source_{name}"
     mutations.write_sources(root, design["files"], name, source)
     script = work / f"elaborate_{name}.ys"
-    resets = work / f"{name}.resets"
+    front = work / f"{name}_gated.json"
     script.write_text(ELABORATE.format(
         cells=HERE / "cells.v", top=design["top"],
-        files=" ".join(str(source / file) for file in design["files"]),
-        json=target, resets=resets))
+        files=" ".join(str(source / file) for file in design["files"]), front=front))
     status, _ = run(["yosys", "-q", "-s", str(script)], work / f"elaborate_{name}.log", work)
     if status != 0:
         raise SystemExit(f"{name}: elaboration failed, see {work}/elaborate_{name}.log")
+
+    netlist = json.loads(front.read_text())
+    try:
+        gating = miter.load_enables(netlist, design["top"])
+    except miter.CutError as error:
+        raise SystemExit(f"{name}: {error}")
+    print(f"{name}: {gating['clock_gates']} clock gates as load enables of"
+          f" {gating['gated_flops']} flip-flop cells and {gating['write_ports']} memory write ports",
+          flush=True)
+    front = work / f"{name}_enabled.json"
+    front.write_text(json.dumps(netlist))
+
+    script = work / f"map_{name}.ys"
+    resets = work / f"{name}.resets"
+    script.write_text(MAP.format(front=front, json=target, resets=resets))
+    status, _ = run(["yosys", "-q", "-s", str(script)], work / f"map_{name}.log", work)
+    if status != 0:
+        raise SystemExit(f"{name}: memory mapping failed, see {work}/map_{name}.log")
     netlist = json.loads(target.read_text())
+    unmapped = sorted(cell_name for cell_name, cell in netlist["modules"][design["top"]]["cells"].items()
+                      if cell["type"].startswith("$mem"))
+    if unmapped:
+        raise SystemExit(f"{name}: memories left unmapped: {unmapped[:3]}")
     cells = [line.strip().split("/", 1)[1] for line in resets.read_text().splitlines() if line.strip()]
     if not cells:
         raise SystemExit(f"{name}: no register with an asynchronous reset found")
@@ -255,7 +287,8 @@ def build_miter(folder, part, gold, gate, design, lemmas):
     miter.write_top(folder / "proof_top.v", gold["modules"][top]["ports"],
                     gate["modules"][top]["ports"], summary["macros"], part["macros"],
                     [lemma_text(lemma, observe) for lemma in lemmas],
-                    (summary["power_up"], gate_summary["power_up"]))
+                    (summary["power_up"], gate_summary["power_up"]),
+                    part["grounded"])
     aiger = folder / "miter.aig"
     join = folder / "join.ys"
     join.write_text(JOIN.format(top=top, gold=folder / "gold.json", gate=folder / "gate.json",
@@ -274,6 +307,8 @@ def prove(name, part, gold, gate, work, design, arguments):
         what += f", {summary['frontier']} frontier bits"
     if part["lemmas"]:
         what += f", {len(part['lemmas'])} lemmas"
+    if part["functional"]:
+        what += ", functional mode"
 
     status, seconds, text = solve(PROVE.format(aiger=aiger, seconds=arguments.seconds),
                                   work / "prove.log", work, arguments.seconds + 600)
@@ -283,6 +318,13 @@ def prove(name, part, gold, gate, work, design, arguments):
         size = f"{sizes[0][2]} flip-flops, {sizes[1][2]} after signal correspondence"
     if status == 0 and "Property proved" in text:
         return "equal", f"{what}: proved for every input sequence ({size}, {seconds:.0f} s)"
+
+    # pdr leaves a miter without flip-flops undecided, so its output is checked by SAT
+    if status == 0 and len(sizes) >= 2 and sizes[1][2] == 0:
+        status, more, text = solve(CONSTANT.format(aiger=aiger), work / "constant.log", work, 600)
+        if status == 0 and "UNSATISFIABLE" in text:
+            return "equal", (f"{what}: proved for every input sequence by signal correspondence"
+                             f" ({size}, {seconds + more:.0f} s)")
     asserted = re.search(r"was asserted in frame (\d+)", text)
     if status == 0 and asserted and not part["lemmas"]:
         return "differ", f"{what}: differ in cycle {asserted.group(1)} ({size})"
