@@ -123,11 +123,12 @@ CONTROLS = {
         ("rtl/cn_queue.sv", READ_ROW,
          READ_ROW.replace(" >> 4);", " >> 4) | {b == 0, 3'd0};")),
     ],
-    # the bank gate above mutant 101's row gates always on, so the row of the
-    # bank's last write takes every later word of the cell
+    # the bank gate above mutant 101's row gates never open, so the rows of
+    # bank 0 keep their power-up values, which a proof that drops the bank
+    # gate's enable from the row flip-flops would not see
     "101x": [
         ("rtl/cn_tag_array.sv", "      .enable      (tag_write[b]),\n",
-         "      .enable      (tag_write[b] || b == 0),\n"),
+         "      .enable      (tag_write[b] && b != 0),\n"),
     ],
     # mutant 4 toggling without the inverted load, so its writes go to the wrong row
     "4x": writer_row_toggle(False),

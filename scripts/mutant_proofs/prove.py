@@ -184,7 +184,8 @@ PLANS = {
     "107": plan(functional=True),
     "107t": plan(),
     "22": plan(),
-    "101x": plan(),
+    # compared at the window, so that the difference shows before the run
+    "101x": plan(frontier=[r"u_queue\.u_tag_array\.win_(present|config|copies_m1|group)"]),
     "4x": plan(),
     "94x": plan(),
 }
