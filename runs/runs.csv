@@ -26,3 +26,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 24-release,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),1.019,0.000,0.121,3,0,1296802,0.529,66516,SIGNOFF PASS for copynet (28) and both stepping B configurations (29 each) from a clean clone of ac94adb with an empty home; --release PASS on all three; stepping B setup 0.833 and 0.822 ns; own checks and layer comparisons pass; 64 min
 26-gating-estimate,ADMIT_WINDOW 8,power check of release 1.0 and gating estimate,,,,,,,,,94.088 mW by sign-off's power check on the rebuilt ac94adb; expected 75.9 mW (71.7 to 79.3) and 38844 synthesized cells with 353 new clock gates
 27-buffer-classes,ADMIT_WINDOW 8,GDS and sign-off slack,1.002,0.000,0.078,0,0 (router),,,,chains stitched again by clock leaf after the repair behind the tree; routed hold margin 0.05 ns; scan-chain hold cells 473 to 29 and all added repeaters 17186 to 16397; flow final setup 0.979 ns and hold 0.079 ns; electrical and slack pass
+29-mutant-proofs-2,ADMIT_WINDOW 8,survivor proofs on the gated RTL (release 2.0),,,,,,,,,sign-off mutants 28 of 30 and 15 of 20; survivors 1 4 94 95 102 104 proved for every input sequence with scan_en at 0 in 46 to 93 s; 107 proved in functional mode only and a miss (queue macro 4 written in test mode in cycle 45); controls 22 4x 101x 94x 107t unequal in cycles 43 to 60
