@@ -5,8 +5,8 @@ MUTANT_PROOFS ?= build/mutants_work/proofs
 MUTANT_PROOF_SECONDS ?= 1200
 MUTANT_BOUND_DEPTH ?= 80
 MUTANT_BOUND_SECONDS ?= 1200
-MUTANT_SURVIVORS := 1 4 94 95 102 104 107
-MUTANT_CONTROLS := 22 101x 4x 94x 107t
+MUTANT_SURVIVORS := 4 29 95 102 104 107 110
+MUTANT_CONTROLS := 21 101x 4x 29x 110x 107t
 MUTANT_PROOF_SCRIPTS := $(wildcard scripts/mutant_proofs/*.py) scripts/mutant_proofs/cells.v
 
 prove_mutant = mkdir -p $(MUTANT_PROOFS) && \
@@ -24,6 +24,11 @@ mutant-proof-controls: $(addprefix mutant-proof-,$(MUTANT_CONTROLS))
 
 $(addprefix mutant-proof-,$(MUTANT_SURVIVORS)): mutant-proof-%: $(MUTANT_PROOF_SCRIPTS)
 	@$(call prove_mutant,$*,equal)
+
+# mutant 29 has no inductive proof, so most of its time goes to the bound
+mutant-proof-29: MUTANT_PROOF_SECONDS = 300
+mutant-proof-29: MUTANT_BOUND_DEPTH = 120
+mutant-proof-29: MUTANT_BOUND_SECONDS = 1800
 
 # mutants that change a pin, so their proofs must fail, and mutant 107
 # with test mode allowed, where it enables the macro

@@ -36,8 +36,6 @@ WRITE_LOAD = """\
 
 READ_ROW = "        read_row[b] <= 4'((run_head + {4'd0, run_index[b]}) >> 4);\n"
 
-LANE_ENABLE = "      .enable      (read_active[i] | lane_valid[i]),\n"
-
 CAPTURE_ENABLE = """\
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,22 +61,45 @@ def writer_row_toggle(load_inverted):
     ]
 
 
+OWNER_STEP = """\
+        if (owner[o][j]) begin
+          owner_active[o] = in_run[j];
+          owner_group[o] = group[j];
+          owner_start[o] = interval_start[j];
+        end
+"""
+
+EVENTS = """\
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_event <= 1'b0;
+      admit_event <= 1'b0;
+      interval_event <= 1'b0;
+      output_event <= 1'b0;
+    end else begin
+      window_event <= slot_aligned && slot_cycle == 5'd9;
+      admit_event <= window_event;
+      interval_event <= admit_event;
+      output_event <= interval_event;
+    end
+  end
+"""
+
+
+def owner_forced(value):
+    """owner_active of output 3 forced after window position 2 of the owner search."""
+    return [
+        ("rtl/cn_running_adder.sv", OWNER_STEP,
+         OWNER_STEP + "        if (o == 3 && j == 2) begin\n"
+         f"          owner_active[o] = 1'b{value};\n        end\n"),
+    ]
+
+
 MUTANTS = {
-    # bit 0 of run_index[14] inverted in the read_row sum
-    "1": [
-        ("rtl/cn_queue.sv", READ_ROW,
-         READ_ROW.replace("run_index[b]}", "run_index[b] ^ {3'd0, b == 14}}")),
-    ],
     # write_row of bank 5, bit 3 of the load multiplexer output inverted
     "4": writer_row_toggle(True),
-    # gate of lane 1 of queue macro 0 always on
-    "94": [
-        READER_PARAMETER,
-        ("rtl/cn_queue.sv", "    cn_bank_reader u_reader (\n",
-         "    cn_bank_reader #(.MUTANT(m == 0)) u_reader (\n"),
-        ("rtl/cn_bank_reader.sv", LANE_ENABLE,
-         "      .enable      (read_active[i] | (MUTANT && i == 1 ? 1'b1 : lane_valid[i])),\n"),
-    ],
+    # owner_active of output 3 stuck at 1 after window position 2
+    "29": owner_forced(1),
     # capture_enable of queue macro 5 without reset
     "95": [
         READER_PARAMETER,
@@ -111,35 +132,42 @@ MUTANTS = {
         ("rtl/cn_sram_queue.sv", "  assign macro_enable = enable & ~test_mode;\n",
          "  assign macro_enable = MUTANT ? 1'b1 : enable & ~test_mode;\n"),
     ],
+    # window_event without reset
+    "110": [
+        ("rtl/cn_running_adder.sv", EVENTS,
+         EVENTS.replace("      window_event <= 1'b0;\n", "")
+         .replace("      window_event <= slot_aligned && slot_cycle == 5'd9;\n", "")
+         + "\n  always_ff @(posedge clk) begin\n"
+         "    window_event <= slot_aligned && slot_cycle == 5'd9;\n"
+         "  end\n"),
+    ],
 }
 # mutant 107 once more, with test mode allowed
 MUTANTS["107t"] = MUTANTS["107"]
 
 # known to change the pins, so a proof of these must fail
 CONTROLS = {
-    # mutant 22 of the same draw, caught by the testbench: bit 3 of the read
+    # mutant 21 of the same draw, caught by the testbench: bit 3 of the read
     # row of bank 0 stuck at 1
-    "22": [
+    "21": [
         ("rtl/cn_queue.sv", READ_ROW,
          READ_ROW.replace(" >> 4);", " >> 4) | {b == 0, 3'd0};")),
     ],
-    # the bank gate above mutant 101's row gates never open, so the rows of
-    # bank 0 keep their power-up values, which a proof that drops the bank
+    # the bank gate above mutant 101's row gates never opens, so the rows of
+    # bank 4 keep their power-up values, which a proof that drops the bank
     # gate's enable from the row flip-flops would not see
     "101x": [
         ("rtl/cn_tag_array.sv", "      .enable      (tag_write[b]),\n",
-         "      .enable      (tag_write[b] && b != 0),\n"),
+         "      .enable      (tag_write[b] && b != 4),\n"),
     ],
     # mutant 4 toggling without the inverted load, so its writes go to the wrong row
     "4x": writer_row_toggle(False),
-    # gate of lane 1 of queue macro 0 open only while the lane is valid, so
-    # the lane misses the load of its first word
-    "94x": [
-        READER_PARAMETER,
-        ("rtl/cn_queue.sv", "    cn_bank_reader u_reader (\n",
-         "    cn_bank_reader #(.MUTANT(m == 0)) u_reader (\n"),
-        ("rtl/cn_bank_reader.sv", LANE_ENABLE,
-         "      .enable      ((MUTANT && i == 1 ? 1'b0 : read_active[i]) | lane_valid[i]),\n"),
+    # mutant 29 stuck at 0, which drops the lookup of a copy
+    "29x": owner_forced(0),
+    # window_event never set, as mutant 105 does to output_event
+    "110x": [
+        ("rtl/cn_running_adder.sv", "      window_event <= slot_aligned && slot_cycle == 5'd9;\n",
+         "      window_event <= 1'b0;\n"),
     ],
 }
 

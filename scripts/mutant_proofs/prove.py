@@ -145,12 +145,8 @@ def plan(macros="tied", frontier=(), lemmas=(), functional=False):
 
 
 WRITER = "u_queue.g_writer[5].u_writer"
-LANE = "u_queue.g_macro[0].u_reader"
 
 PLANS = {
-    # the low nibble of the sum is 14 or 30 with the original's bit and 13, 15,
-    # 29 or 31 with the mutant's, so the carry into read_row is the same
-    "1": plan(),
     # bit 3 of the mutant's row is inverted in odd slot cycles after a load,
     # and the odd bank's write address is formed in even ones
     "4": plan(lemmas=[
@@ -158,11 +154,8 @@ PLANS = {
         f"({{gold:{WRITER}.write_row}}[3] ^ {{gate:{WRITER}.write_row}}[3]) == {CYCLE}[0]"
         f" || !{{gold:{WRITER}.write_active}}",
         f"!{{gold:{WRITER}.write_active}} || {ALIGNED}"]),
-    # the lane shifts while invalid, and loads alike in both when it turns valid
-    "94": plan(frontier=[BANYAN_INPUT], lemmas=[
-        f"{{gold:{LANE}.g_lane[1].serial}} == {{gate:{LANE}.g_lane[1].serial}}"
-        f" || !{{gold:{LANE}.lane_valid}}[1]",
-        f"{{gold:{LANE}.lane_valid}} == {{gate:{LANE}.lane_valid}}"]),
+    # the mutant reads a table that the original leaves idle
+    "29": plan("model"),
     "95": plan(frontier=[BANYAN_INPUT], lemmas=reader_lemmas(5) + [
         "{gold:u_queue.g_macro[5].u_reader.capture_enable}"
         " == {gate:u_queue.g_macro[5].u_reader.capture_enable} || !{gold:core_rst_n}"]),
@@ -183,11 +176,14 @@ PLANS = {
     # functional mode, and the macro is accessed in test mode
     "107": plan(functional=True),
     "107t": plan(),
-    "22": plan(),
+    # every edge in reset loads the register with zero, since slot_aligned is reset
+    "110": plan(),
+    "21": plan(),
     # compared at the window, so that the difference shows before the run
     "101x": plan(frontier=[r"u_queue\.u_tag_array\.win_(present|config|copies_m1|group)"]),
     "4x": plan(),
-    "94x": plan(),
+    "29x": plan("model"),
+    "110x": plan(),
 }
 
 
