@@ -145,6 +145,8 @@ def plan(macros="tied", frontier=(), lemmas=(), functional=False):
 
 
 WRITER = "u_queue.g_writer[5].u_writer"
+ADDER = "u_running_adder"
+WINDOW_STAGE = r"u_running_adder\.(admit_event|near_sum|present|config_cell|out_addr)"
 
 PLANS = {
     # bit 3 of the mutant's row is inverted in odd slot cycles after a load,
@@ -176,8 +178,16 @@ PLANS = {
     # functional mode, and the macro is accessed in test mode
     "107": plan(functional=True),
     "107t": plan(),
-    # every edge in reset loads the register with zero, since slot_aligned is reset
-    "110": plan(),
+    # Every edge in reset loads the register with zero, since slot_aligned is
+    # reset. A window load that only the mutant makes in reset leaves group
+    # unequal, and both load it again before the next output event. The
+    # registers behind window_event are a frontier, since it differs in reset
+    # and signal correspondence would otherwise keep every event-driven register.
+    "110": plan(frontier=[WINDOW_STAGE], lemmas=[
+        f"{{gold:{ADDER}.window_event}} == {{gate:{ADDER}.window_event}} || !{{gold:core_rst_n}}",
+        f"{{gold:{ADDER}.group[0]}} == {{gate:{ADDER}.group[0]}}"
+        f" || !{{gold:{ADDER}.admit_event}} && !{{gold:{ADDER}.interval_event}}"
+        f" && !{{gold:{ADDER}.output_event}}"]),
     "21": plan(),
     # compared at the window, so that the difference shows before the run
     "101x": plan(frontier=[r"u_queue\.u_tag_array\.win_(present|config|copies_m1|group)"]),
