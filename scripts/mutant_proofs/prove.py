@@ -193,7 +193,8 @@ PLANS = {
     "101x": plan(frontier=[r"u_queue\.u_tag_array\.win_(present|config|copies_m1|group)"]),
     "4x": plan(),
     "29x": plan("model"),
-    "110x": plan(),
+    # with mutant 110's frontier, which the missing admission reaches in the first slot
+    "110x": plan(frontier=[WINDOW_STAGE]),
 }
 
 
