@@ -6,9 +6,8 @@ enable: a latch-based gate passes an edge exactly when GATE or SCE is high at
 the end of the cycle, and a gate behind another gate passes one when both
 enables are high. A flip-flop on a gated clock gets a hold multiplexer, and a
 memory write port has the enable added to its own, so both run on the gate's
-root clock. This must come before the memories are mapped, because the rows
-of a tag array bank are written on 16 gated clocks, and a memory whose write
-ports have different clocks is left unmapped.
+root clock. This must come before the memories are mapped, because a memory
+whose write ports have different clocks is left unmapped.
 
 cut() works on the mapped design that the elaborate script writes as JSON.
 The clock multiplexer is removed and every flip-flop runs on the clk pin, so
