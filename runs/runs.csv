@@ -27,4 +27,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 26-gating-estimate,ADMIT_WINDOW 8,power check of release 1.0 and gating estimate,,,,,,,,,94.088 mW by sign-off's power check on the rebuilt ac94adb; expected 75.9 mW (71.7 to 79.3) and 38844 synthesized cells with 353 new clock gates
 27-buffer-classes,ADMIT_WINDOW 8,GDS and sign-off slack,1.002,0.000,0.078,0,0 (router),,,,chains stitched again by clock leaf after the repair behind the tree; routed hold margin 0.05 ns; scan-chain hold cells 473 to 29 and all added repeaters 17186 to 16397; flow final setup 0.979 ns and hold 0.079 ns; electrical and slack pass
 31-revision-equivalence,ADMIT_WINDOW 8,equivalence of revision 2.0 (rtl-gating 77c15f9) with release 1.0,,,,,,,,36290,pass: Yosys paired all 12694 flip-flop bits by name and proved 29906 of 29906 points; the revision's synthesized netlist equal to release 1.0's RTL register by register with the 409 gates read as load enables and equal to its own RTL; a gfc gate enabled one cycle late found by both (64 points; out_data[104])
-29-mutant-proofs-2,ADMIT_WINDOW 8,survivor proofs on the gated RTL (release 2.0),,,,,,,,,sign-off mutants 28 of 30 and 15 of 20; survivors 1 4 94 95 102 104 proved for every input sequence with scan_en at 0 in 46 to 93 s; 107 proved in functional mode only and a miss (queue macro 4 written in test mode in cycle 45); controls 22 4x 101x 94x 107t unequal in cycles 43 to 60
+29-mutant-proofs-2,ADMIT_WINDOW 8,survivor proofs on the gated RTL (release 2.0; earlier and final draw),,,,,,,,,"final draw: sign-off mutants 28 of 30 and 15 of 20 with 1 and 94 proved equivalent by the check; survivors 4 95 102 104 110 proved for every input sequence in 22 to 37 s; 29 equal in the first 95 cycles (1820 s) without an inductive proof; 107 proved in functional mode only and a miss (queue macro 4 written in test mode in cycle 46); controls 21 4x 29x 101x 107t 110x unequal in cycles 14 to 60. Earlier draw: 1 4 94 95 102 104 proved in 46 to 93 s"
