@@ -9,7 +9,7 @@ PICTURE_LEFS = $(foreach lef,$(CELL_LEFS),--lef $(lef))
 UNIT_PICTURE_DEF ?= $(FINAL_DEF)
 
 picture-units:
-	python3 scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) $(PICTURE_LEFS) --width 1100 --legend \
+	python3 scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) $(PICTURE_LEFS) --width 1100 --legend --gates \
 		--out doc/placement.png
 
 # The README's picture gives each repair buffer the colour of the unit it serves,

@@ -135,7 +135,7 @@ def outline(component, masters):
     return x, y, x + width, y + height
 
 
-def classify(design, masters, buffers_by_unit=False):
+def classify(design, masters, buffers_by_unit=False, gates=False):
     """Class of every drawn cell. Flat synthesis names only the registers, so an
     unnamed gate takes the unit of the logic it drives, or failing that of the
     logic that drives it."""
@@ -145,7 +145,7 @@ def classify(design, masters, buffers_by_unit=False):
         raise Failure(f"masters without LEF: {', '.join(unknown[:5])}")
 
     classes, unit_of, open_cells = {}, {}, []
-    named = [(label, re.compile(pattern)) for label, pattern, _ in NAMED]
+    named = [(label, re.compile(pattern)) for label, pattern, _ in NAMED if gates or label != CLOCK_GATES[0]]
     repair = re.compile(REPAIR[1])
     for name, (master, *_rest) in components.items():
         if masters[master]["class"].startswith("BLOCK"):
@@ -352,11 +352,12 @@ def main():
     parser.add_argument("--legend", action="store_true")
     parser.add_argument("--grid", action="store_true", help="draw the Metal5 and TopMetal1 power straps")
     parser.add_argument("--buffers-by-unit", action="store_true", help="colour repair buffers by the unit they serve")
+    parser.add_argument("--gates", action="store_true", help="mark the clock gates")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
     design = read_def(args.def_file, with_grid=args.grid)
-    classes = classify(design, masters, args.buffers_by_unit)
+    classes = classify(design, masters, args.buffers_by_unit, args.gates)
     cells = sum(1 for label in classes.values() if label != "macro")
     caption = [f"{os.path.basename(args.def_file)}, {cells:,} cells", "drawn by scripts/unit_picture.py"]
     counts, height = draw(design, masters, classes, args.out, args.width, args.legend, args.grid, caption)
