@@ -61,8 +61,8 @@ pitch of at most 600 um, with each VSS strap midway between two VDD straps,
 crossing every TopMetal1 strap of its net. The block's static IR drop from
 those crossings is held to 1.5% per rail, and the chip must keep its own drop
 up to the crossings at or below 0.5% of the supply, so that the cells see at
-most 2%. At the 600 um pitch the block drops 0.22% on the worse rail (VSS)
-at 94.9 mW (run 17).
+most 2%. At the 600 um pitch the block drops 0.20% on the worse rail
+at 78.5 mW (run 30; release 1.0: 94.1 mW).
 
 Test
 ----
@@ -210,8 +210,8 @@ late and early clock-to-output, against both clocks.
 The check passes when every port check is found on both sides and each model
 slack lies between 50 ps below and 5 ps above the block's. Each written mode
 must also give the same worst and total negative slack as its source at its
-corner. Run 24 compared 2,450 port checks at each corner, with the same
-differences to 0.1 ps on stepping A and on both stepping B databases. A
+corner. Run 30 compared 2,450 port checks at each corner, with the same
+differences to 1.4 ps on stepping A and on both stepping B databases. A
 negative difference means that the model is pessimistic:
 
 .. list-table::
@@ -224,19 +224,24 @@ negative difference means that the model is pessimistic:
      - Clock-to-output, early (ps)
    * - slow
      - -0.1 to +0.1
-     - -0.6 to +0.1
-     - -7.8 to -4.3
-     - -3.4 to 0.0
+     - -32.3 to 0.0
+     - -40.2 to -37.2
+     - -3.7 to 0.0
    * - typical
      - -0.1 to +0.1
-     - -0.1 to +0.1
-     - -2.0 to -0.9
-     - -1.9 to 0.0
+     - -22.9 to 0.0
+     - -25.0 to -24.0
+     - -2.4 to 0.0
    * - fast
      - -0.1 to +0.1
-     - -0.1 to 0.0
-     - -1.5 to -0.5
-     - -1.2 to 0.0
+     - -13.8 to 0.0
+     - -15.2 to -14.4
+     - -1.4 to 0.0
+
+Release 1.0's models (run 24) lay within 7.8 ps of its block. Those of release
+2.0 count the late clock latency about 1.3% above the block's at every corner,
+which shows as the uniform offset of input hold and late clock-to-output. The
+cause was not found; the check's bound of 50 ps holds.
 
 In run 22 the models counted the late clock latency about 1.5% above the
 block's, and input hold and the late clock-to-output were pessimistic by up to

@@ -753,13 +753,13 @@ count moves by the same 4,000 cells, still further from the estimate of
 The die and every pin stay those of release 1.0 (1622.40 x 2273.04 µm), since
 the routing fabric abuts the east edge and the port blocks the west, built to
 release 1.0's abstract. The recovered area lowers utilization by this
-document's definition from 47.3% to 43.3% at the floorplan, and the placed
-cells fill 45.8% of the rows against 49.6% in release 1.0. The zone limits stay
+document's definition from 47.3% to 43.8% at the floorplan, and the placed
+cells fill 46.3% of the rows against 49.6% in release 1.0. The zone limits stay
 as they were. Release 1.0's congestion lay over the tag array, whose hold
 multiplexers are gone, and its worst paths into the table captures and
 ``queue_ready`` kept over 0.9 ns, so the placer spends the room where it
-lands: the channels between the queue macros stay at 65% and the zones above
-and below the column fall by up to 23 points.
+lands: the channels between the queue macros go from 65% to 64% and the zones
+above and below the column fall by up to 13 points (run 30).
 
 Operand isolation
 -----------------

@@ -312,7 +312,8 @@ the same count.
      - BUF
      - only where a tapped net is full at the fanout limit: in release 1.0
        ``slot_cycle[2]`` for ``window`` and for one load that it takes off
-       the register's full net (see ECO scripts). Release 2.0 needs none.
+       the register's full net (see ECO scripts). In release 2.0 the start of
+       copy of translator 4, whose net held 8 loads (run 30).
    * - ``invalid``
      - AND2
      - window and any table
@@ -360,7 +361,8 @@ for change 1 (four more than the hand list, spent on timing) and 24 for change
 2, one of them a buffer for a net at the fanout limit (run 24). On release
 2.0's they count 21 for change 1, whose gated output register takes an AND2
 and a NAND2 where release 1.0's multiplexer took one OR2, and which leaves its
-cluster through ``lone``, and 23 for change 2.
+cluster through ``lone``, and 24 for change 2, one of them again a buffer for
+a net at the fanout limit (run 30).
 Each script fails if its count exceeds 30.
 
 The synthesized delta of change 1 sees the count in one polarity only. Both
@@ -601,6 +603,38 @@ and ``ECO_STAGES`` its synthesis stages, which the equivalence checker takes as
 hints. ``ECO_SDC`` holds the constraints by which the stages time the result,
 the functional mode's by default. The GDS is merged from the DEF as stepping
 A's.
+
+Release 2.0
+~~~~~~~~~~~
+
+Run 30, on the final stepping A database of release 2.0. Change 1 takes the
+same spares alone and behind change 2. The decrement and ``lone`` and
+``full_n`` come from cluster 89, within 150 um of the run count; ``end_n`` and
+``active`` from cluster 72, between ``run_end[0]`` and ``out_active[15]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - change 1 (alone and behind change 2)
+     - 21 gates, 45 nets routed (19 of them again), no antenna or router
+       violation, no wiring fault. The slowest new gate keeps 1.577 ns of
+       setup, ``active`` 1.636 ns. Count bits 0 to 4 return 2, 2, 1, 1 and 1
+       loads to their register.
+   * - change 2
+     - 24 gates (21 A21O, 2 AND2, one relief buffer), 102 nets routed (58 of
+       them again), no antenna or router violation, no wiring fault. The flag
+       chain keeps 3.847 ns of setup, the discard gates over 5 ns.
+   * - stepping B, both changes, by the flow's extraction
+     - setup +0.218 ns at the slow corner, hold +0.085 ns at the fast corner,
+       against +0.235 and +0.085 ns for stepping A
+   * - ``make eco-equiv``
+     - change 1, change 2 and both equal to their patched RTL, the wrong
+       pairing unequal
+
+The tables below are release 1.0's.
 
 Spares used
 ~~~~~~~~~~~

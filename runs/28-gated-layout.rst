@@ -46,15 +46,15 @@ Sign-off's power check on the layout of ``c05ce29`` gave 82.47 mW, against
 75.9 mW (71.7 to 79.3) expected. The flip-flops and the tree saved less than
 the estimate, and the tag array rows spent more than in release 1.0:
 
-=======================  ==========  ==========  =========
-flip-flops               release 1.0 c05ce29     expected
-=======================  ==========  ==========  =========
-tag array rows (2,560)   0.42 mW     3.08 mW     0.12 mW
-bank writer rows         3.30 mW     2.07 mW     0.39 mW
-adder, queue, entries    6.08 mW     0.61 mW
-all flip-flops           51.16 mW    43.77 mW
-clock tree               17.26 mW    14.68 mW
-=======================  ==========  ==========  =========
+=======================  ============  ==========  =========
+flip-flops               release 1.0   c05ce29     expected
+=======================  ============  ==========  =========
+tag array rows (2,560)   0.42 mW       3.08 mW     0.12 mW
+bank writer rows         3.30 mW       2.07 mW     0.39 mW
+adder, queue, entries    6.08 mW       0.61 mW
+all flip-flops           51.16 mW      43.77 mW
+clock tree               17.26 mW      14.68 mW
+=======================  ============  ==========  =========
 
 A gated flip-flop still spends energy at every toggle of its data pin. In
 release 1.0 the hold multiplexer kept that pin still. Now the tag rows' pins
@@ -92,18 +92,17 @@ held release 1.0's figures::
 Clock tree
 ----------
 
-================================  ===============  ===============
-                                  release 1.0      c05ce29
-================================  ===============  ===============
-clock gates                       56               409
-buffers and delay cells           2,423            2,888
-sinks by cells above them         13 to 17         12 to 14
-insertion, slow (port registers)  2.524 ns         2.569 ns
-skew over every sink, slow        0.221 ns         0.356 ns
-gate enables, setup slow / hold   5.812 / 0.098 ns 1.406 / 0.245 ns
-  fast (flow, extracted)
-tree power, workload              17.26 mW         14.68 mW
-================================  ===============  ===============
+==================================  =================  =================
+                                    release 1.0        c05ce29
+==================================  =================  =================
+clock gates                         56                 409
+buffers and delay cells             2,423              2,888
+sinks by cells above them           13 to 17           12 to 14
+insertion, slow (port registers)    2.524 ns           2.569 ns
+skew over every sink, slow          0.221 ns           0.356 ns
+gate enables, setup and hold        5.812, 0.098 ns    1.406, 0.245 ns
+tree power, workload                17.26 mW           14.68 mW
+==================================  =================  =================
 
 Buffers and delay cells by class
 --------------------------------

@@ -86,6 +86,26 @@ cells and flip-flops. ``make -k equiv-revision`` on the wrong copy failed in
 equal to its own netlist, and the register by register proof against release
 1.0 ended undecided after 160 s, which fails the target.
 
+Final RTL
+---------
+
+The RTL changed twice after this run: the tag array rows became registers of
+their own (``g_bank[b].g_row[r].entry``) and the bank writer holds its tag and
+row data at zero between loads. The Yosys side now joins each bank's 16 rows,
+row 0 at the top, under release 1.0's array name, so that the pairing by name
+still covers every bit. ``make equiv-revision`` on the RTL of the release
+commit passed::
+
+    gold: 56 clock gates, 352 flip-flop cells (6400 bits) behind them, 12694 flip-flop bits, 0 of them unnamed
+    gate: 409 clock gates, 531 flip-flop cells (8434 bits) behind them, 12694 flip-flop bits, 0 of them unnamed
+    registers: 1386 names paired, covering 12694 of 12694 flip-flop bits of the release and 12694 of 12694 of the revision; unpaired bits 0 in the release, 0 in the revision
+    equivalence points: 29426, proved 29426, unproved 0 (induction depth 1)
+    revision equivalence: PASS, every paired register and output proved
+
+The equivalence checker proved the revision's netlist equal to release 1.0's
+RTL register by register, and to its own RTL with registers free. The wrong
+revision was not run again on the final RTL.
+
 What stays unproved
 -------------------
 
