@@ -62,3 +62,11 @@ failed there. The bad inputs were copies in the build folder, never committed.
    * - spare share (``scripts/check_spares.py``)
      - the routed DEF of run 18, whose square grid took 186 clusters
      - ``FAIL spare area: 3.03% ... band 1.5 to 2.5%``
+   * - spare flip-flops behind a clock gate (``flow/clock_tree.tcl``)
+     - release 2.0's placed database with the clock pin of ``spare_0_flop``
+       moved to the output of the adder's output gate
+     - ``1 spare flip-flops sit behind a clock gate``, the stage stopped
+   * - equivalence of the revision (``make equiv-revision``)
+     - a copy of release 2.0's RTL with the ``gfc`` gate enabled by
+       ``word[1]`` (run 31)
+     - ``unproved 64`` and ``revision equivalence: FAIL``, exit 1
