@@ -843,10 +843,13 @@ port sees a load of at least 10 fF.
 
 The cell estimate is 31,000. The locked cell limit of 62,000 is a ceiling of
 twice the estimate, and the sign-off size check allows 1.5 times that setting.
-Synthesis at a window of 8 gives 48,959 cells, 12,663 of them registers. The
-count is above the estimate because the kit has no flip-flop with an enable
-pin, so every register that holds its value costs a flip-flop, an AND-OR-invert
-gate and an inverter, and the tag array alone holds 2,736 registers.
+Synthesis at a window of 8 gave 48,959 cells in release 1.0, 12,663 of them
+registers. The count is above the estimate because the kit has no flip-flop
+with an enable pin, so every register that holds its value cost a flip-flop,
+an AND-OR-invert gate and an inverter, and the tag array alone holds 2,736
+registers. Release 2.0 gates the clocks of the registers that load rarely
+(section Clock gating), which removes most of those gates: 37,623 cells, with
+the same 12,663 registers.
 Static IR drop of the block is at most 2% per rail.
 
 Floorplan
@@ -1061,8 +1064,11 @@ Metal1.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit ``303a780``, and no later commit
-changes a file in ``rtl/``. A change to the RTL now needs a reason from a
-report, a review or a failing test, named in its commit message. The outline
-that the 47% rule produced is frozen with it: a die of 1622.40 x 2273.04 um
-(3,687,780 um²), with the core 10.08 um inside it on every side.
+Release 1.0's RTL was frozen as it stood at commit ``303a780``. Release 2.0's
+RTL is that of commit ``7e383cb``, changed only for the clock gating of section
+Clock gating and the fixes that its layout and review asked for, each named in
+its commit message, and proved equal to release 1.0's register by register.
+A change to the RTL needs a reason from a report, a review or a failing test,
+named in its commit message. The outline that the 47% rule produced in release
+1.0 stays frozen: a die of 1622.40 x 2273.04 um (3,687,780 um²), with the core
+10.08 um inside it on every side.
