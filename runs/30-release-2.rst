@@ -133,7 +133,7 @@ blocks, within 40.2 ps (pessimistic) at the slow corner, where release 1.0's
 lay within 7.8 ps (``doc/integration.rst``).
 
 The kit's extra DRC rules, which sign-off leaves out at this size, ran on the
-final stepping A with ``signoff/copynet_extra_drc.toml`` (``--only drc -D
-flow=DIR``): 862 rules, no marker, 1,525 s. They were not run on the two
-stepping B layouts of this release. Metal density and the inside of the SRAM
-macros were not checked.
+final layouts with ``signoff/copynet_extra_drc.toml`` (``--only drc -D
+flow=DIR``): 862 rules and no marker on stepping A (1,525 s), on stepping B
+with both changes (1,404 s) and with change 2 alone (1,408 s). Metal density
+and the inside of the SRAM macros were not checked.

@@ -29,4 +29,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 31-revision-equivalence,ADMIT_WINDOW 8,equivalence of revision 2.0 (rtl-gating 77c15f9) with release 1.0,,,,,,,,36290,pass: Yosys paired all 12694 flip-flop bits by name and proved 29906 of 29906 points; the revision's synthesized netlist equal to release 1.0's RTL register by register with the 409 gates read as load enables and equal to its own RTL; a gfc gate enabled one cycle late found by both (64 points; out_data[104])
 29-mutant-proofs-2,ADMIT_WINDOW 8,survivor proofs on the gated RTL (release 2.0; earlier and final draw),,,,,,,,,"final draw: sign-off mutants 28 of 30 and 15 of 20 with 1 and 94 proved equivalent by the check; survivors 4 95 102 104 110 proved for every input sequence in 22 to 37 s; 29 equal in the first 95 cycles (1820 s) without an inductive proof; 107 proved in functional mode only and a miss (queue macro 4 written in test mode in cycle 46); controls 21 4x 29x 101x 107t 110x unequal in cycles 14 to 60. Earlier draw: 1 4 94 95 102 104 proved in 46 to 93 s"
 28-gated-layout,ADMIT_WINDOW 8,sign-off of c05ce29; power of 9208278,1.016,0.000,0.083,,0,1214300,0.458,,SIGNOFF FAIL on record only (30 passed) after the restitch and tag array fixes; 82.47 mW; operand isolation 78.66 mW; change 1 from -1.65 to +0.92 ns
-30-release-2,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),0.616,0.000,0.082,2,0,1229089,0.463,55687,SIGNOFF PASS for copynet and both stepping B configurations (29 each) from a clean clone of 7e383cb with an empty home; --release PASS on all three (30 each); 78.53 mW; stepping B setup 0.598 and 0.611 ns; own checks and layer comparisons pass; extra DRC rules 0 markers on stepping A; 50 min
+30-release-2,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),0.616,0.000,0.082,2,0,1229089,0.463,55687,SIGNOFF PASS for copynet and both stepping B configurations (29 each) from a clean clone of 7e383cb with an empty home; --release PASS on all three (30 each); 78.53 mW; stepping B setup 0.598 and 0.611 ns; own checks and layer comparisons pass; extra DRC rules 0 markers on stepping A and both stepping B layouts; 50 min
