@@ -116,11 +116,11 @@ $(FINAL_GDS): $(FINAL) flow/merge_gds.py
 		|| { tail -20 $(@:.gds=_gds.log); exit 1; }
 	tail -1 $(@:.gds=_gds.log)
 
-# Sign-off from a clean build: every stage to GDS, the whole sign-off run and the
-# project's own checks on the final layout, then stepping B's databases, sign-off
-# runs, checks and layer comparisons, the spare map and the hand-off views
-# (make/release.mk). The run takes about three hours, and SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Sign-off from a clean build: every stage to GDS, the whole sign-off run at both
+# speed grades (8.51 and 7.50 ns) and the project's own checks on the final layout,
+# then stepping B's databases, sign-off runs at both grades, checks and layer
+# comparisons, the spare map and the hand-off views (make/release.mk).
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := $(FLOW)/signoff
 SIGNOFF_CHECKS := CLOCK_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL:.odb=.v) \
 	CLOCK_SPEF_SLOW="$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null)" \
@@ -132,13 +132,18 @@ signoff:
 	$(MAKE) gds
 	signoff run signoff/copynet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(FLOW)/signoff.log; \
+		signoff run signoff/copynet_fast.toml --out $(SIGNOFF_OUT)-fast $(SIGNOFF_ARGS) > $(FLOW)/signoff-fast.log 2>&1 \
+		|| status=1; tail -3 $(FLOW)/signoff-fast.log; \
 		$(MAKE) checks $(SIGNOFF_CHECKS) || status=1; \
 		$(MAKE) release-b || status=1; exit $$status
 
-# setup, hold and the electrical limits on the present layout, between full runs
+# setup, hold and the electrical limits on the present layout, between full runs, at
+# the 7.50 ns grade unless TIMING_CONFIG names the other
+TIMING_CONFIG ?= signoff/copynet_fast.toml
+
 signoff-timing:
 	test -f $(FINAL_DEF)
-	signoff run signoff/copynet.toml --only slack,electrical --out $(FLOW)/signoff-timing \
+	signoff run $(TIMING_CONFIG) --only slack,electrical --out $(FLOW)/signoff-timing \
 		> $(FLOW)/signoff-timing.log 2>&1; status=$$?; tail -3 $(FLOW)/signoff-timing.log; exit $$status
 
 # setup and hold at the slow corner in functional mode, clocks ideal
@@ -169,6 +174,7 @@ equiv: $(DETAIL_PLACE)
 
 early: $(DETAIL_PLACE)
 	signoff run signoff/copynet.toml --early $(PLACED_DEF)
+	signoff run signoff/copynet_fast.toml --early $(PLACED_DEF)
 
 # model self-checks, and sign-off's lock, design, testbench, coverage and mutants
 check-model:

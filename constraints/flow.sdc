@@ -1,4 +1,7 @@
-set core_period 8.51
+# Layout is built to the faster of the two speed grades, 7.50 ns (133.3 MHz), whose
+# budgets are also the stricter at every port. The 8.51 ns grade is signed off on the
+# same layout with constraints/func.sdc.
+set core_period 7.50
 set shift_period 40.0
 
 # clocks
@@ -27,19 +30,19 @@ set shift_outside [at_mean_arrival scan_clk]
 
 # ingress streams and slot strobe
 set ingress [get_ports {in_data[*] in_valid[*] in_soc[*]}]
-set_input_delay {*}$core_outside -max 3.4 $ingress
+set_input_delay {*}$core_outside -max 3.0 $ingress
 set_input_delay {*}$core_outside -min 0.0 $ingress
-set_input_delay {*}$core_outside -max 3.8 [get_ports slot_sync]
+set_input_delay {*}$core_outside -max 3.35 [get_ports slot_sync]
 set_input_delay {*}$core_outside -min 0.0 [get_ports slot_sync]
 
 # queue ready and copy streams
-set_output_delay {*}$core_outside -max 4.6 [get_ports queue_ready]
+set_output_delay {*}$core_outside -max 4.06 [get_ports queue_ready]
 # Outputs hold 0.55 ns past this block's mean clock arrival: neighbours built
 # within the 0.25 ns insertion tolerance can capture up to 0.5 ns later, plus
 # the 50 ps hold uncertainty.
 set_output_delay {*}$core_outside -min -0.55 [get_ports queue_ready]
 set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
-set_output_delay {*}$core_outside -max 3.0 $copies
+set_output_delay {*}$core_outside -max 2.65 $copies
 # the same hold past the mean arrival as queue_ready
 set_output_delay {*}$core_outside -min -0.55 $copies
 
@@ -58,13 +61,13 @@ set_false_path -hold -from [get_ports rst_n]
 
 # room for stepping B
 # The reserved-output change puts a decrement of spare gates between these registers
-# and their loads, and a metal-only change can neither resize nor buffer. Its three
-# spare gates and their wires took 2.4 ns on the routed database, so layout holds
-# these paths 2.0 ns inside the clock. Sign-off's constraints time them against the
-# clock alone.
+# and their loads, and a metal-only change can neither resize nor buffer. Its spare
+# gates and their wires took 2.4 ns on the routed database, and a spare gate's wire on
+# a tapped net took up to 0.2 ns from the paths already there, so layout holds these
+# paths 2.6 ns inside the clock. Sign-off's constraints time them against the clock alone.
 set reserve_registers [get_cells {u_running_adder.run_count* u_running_adder.run_total* \
     u_running_adder.reserve_out15* u_running_adder.prefix?0??0?*}]
-set_max_delay [expr {$core_period - 0.26 - 2.0}] -from $reserve_registers
+set_max_delay [expr {$core_period - 0.26 - 2.6}] -from $reserve_registers
 
 # The invalid-entry change taps these registers for its sticky flag, and its wire
 # loads their nets and slows every path that already starts there: the flag gate of

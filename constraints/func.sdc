@@ -1,4 +1,24 @@
-set period 8.51
+# speed grade: 7.50 ns (133.3 MHz), or 8.51 ns (117.5 MHz) where CORE_PERIOD says so
+set period 7.50
+if {[info exists ::env(CORE_PERIOD)]} {
+    set period $::env(CORE_PERIOD)
+}
+
+# Boundary budgets of each grade. The port blocks and the routing fabric take their
+# share of each path in proportion to the period, rounded in the block's disfavour.
+if {$period == 7.50} {
+    set ingress_budget 3.0
+    set strobe_budget 3.35
+    set ready_budget 4.06
+    set copies_budget 2.65
+} elseif {$period == 8.51} {
+    set ingress_budget 3.4
+    set strobe_budget 3.8
+    set ready_budget 4.6
+    set copies_budget 3.0
+} else {
+    error "no boundary budgets for a core period of $period ns"
+}
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -25,15 +45,15 @@ set outside [at_mean_arrival clk]
 
 # ingress streams
 set ingress [get_ports {in_data[*] in_valid[*] in_soc[*]}]
-set_input_delay {*}$outside -max 3.4 $ingress
+set_input_delay {*}$outside -max $ingress_budget $ingress
 set_input_delay {*}$outside -min 0.0 $ingress
 
 # slot strobe
-set_input_delay {*}$outside -max 3.8 [get_ports slot_sync]
+set_input_delay {*}$outside -max $strobe_budget [get_ports slot_sync]
 set_input_delay {*}$outside -min 0.0 [get_ports slot_sync]
 
 # queue ready
-set_output_delay {*}$outside -max 4.6 [get_ports queue_ready]
+set_output_delay {*}$outside -max $ready_budget [get_ports queue_ready]
 # Outputs hold 0.55 ns past this block's mean clock arrival: neighbours built
 # within the 0.25 ns insertion tolerance can capture up to 0.5 ns later, plus
 # the 50 ps hold uncertainty.
@@ -41,7 +61,7 @@ set_output_delay {*}$outside -min -0.55 [get_ports queue_ready]
 
 # copy streams
 set copies [get_ports {out_data[*] out_valid[*] out_soc[*]}]
-set_output_delay {*}$outside -max 3.0 $copies
+set_output_delay {*}$outside -max $copies_budget $copies
 # the same hold past the mean arrival as queue_ready
 set_output_delay {*}$outside -min -0.55 $copies
 
@@ -55,7 +75,7 @@ set_false_path -hold -from [get_ports rst_n]
 # scan ports
 # The chains carry nothing in this mode, but the pins stay timed: scan_in with the
 # ingress budget and scan_out with the copy streams' budget, as their neighbours.
-set_input_delay {*}$outside -max 3.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $ingress_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $copies_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

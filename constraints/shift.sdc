@@ -31,8 +31,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
 # rst_n reaches the registers directly in this mode and is still asynchronous at the
-# pin, so its wire is bounded to one core clock period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+# pin, so its wire is bounded to one core clock period of the speed grade.
+set core_period 7.50
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is held inactive while the chains shift, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 

@@ -3,7 +3,9 @@
 B_STEPPINGS := both change2
 B_BENCH ?= build/bbench
 both_config := signoff/copynet_b.toml
+both_fast_config := signoff/copynet_b_fast.toml
 change2_config := signoff/copynet_b_change2.toml
+change2_fast_config := signoff/copynet_b_change2_fast.toml
 
 .PHONY: release-b $(addprefix signoff-b-,$(B_STEPPINGS)) $(addprefix checks-b-,$(B_STEPPINGS)) \
 	$(addprefix compare-layers-b-,$(B_STEPPINGS))
@@ -16,11 +18,13 @@ release-b:
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; exit $$status
 
-# the whole sign-off of a stepping B database, one at a time
+# the whole sign-off of a stepping B database at both speed grades, one run at a time
 $(addprefix signoff-b-,$(B_STEPPINGS)): signoff-b-%: $(ECO_BUILD)/%/flow/final.gds $(ECO_BUILD)/%/synth/copynet.v \
 	$(B_BENCH)/%/model.log
 	signoff run $($*_config) --out $(ECO_BUILD)/$*/signoff $(SIGNOFF_ARGS) > $(ECO_BUILD)/$*/signoff.log 2>&1; \
-		status=$$?; tail -3 $(ECO_BUILD)/$*/signoff.log; exit $$status
+		status=$$?; tail -3 $(ECO_BUILD)/$*/signoff.log; \
+		signoff run $($*_fast_config) --out $(ECO_BUILD)/$*/signoff-fast $(SIGNOFF_ARGS) \
+		> $(ECO_BUILD)/$*/signoff-fast.log 2>&1 || status=1; tail -3 $(ECO_BUILD)/$*/signoff-fast.log; exit $$status
 
 # the project's own checks on a stepping B database, with its patched RTL and the
 # parasitics of its own sign-off run

@@ -3,12 +3,14 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
-# release 1.0's routed stepping A, rebuilt from its commit by make release-1.0
+# the flow's build folder, and release 1.0's routed stepping A, rebuilt from its
+# commit by make release-1.0
 [vars]
+flow = "build/flow"
 release_1 = "build/release-1.0/build/flow"
 
 # The routing fabric abuts the east edge and the port blocks the west, built to release
@@ -21,10 +23,12 @@ reason = "release 2.0 keeps release 1.0's die and pins, to which the neighbourin
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.51" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "8.51" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

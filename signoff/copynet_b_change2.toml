@@ -38,10 +38,12 @@ max = 0
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.51" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "8.51" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
