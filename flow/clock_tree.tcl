@@ -104,6 +104,127 @@ check_placement -verbose
 global_route {*}$global_route_options
 estimate_parasitics -global_routing
 
+# A table reads in 6.4 ns at the slow corner, so its read into the capture registers
+# at its pins keeps only about 0.2 ns at 7.50 ns when the macro is clocked with them.
+# Each table macro's clock pin therefore moves to the net of the free tree, nearest to
+# the pin, whose arrival leads the mean arrival of its capture registers by
+# table_clock_lead to table_clock_lead_max. The macro's address and data inputs have
+# nanoseconds of setup to spare, and their hold gains.
+proc clock_driver {net} {
+    lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0
+}
+
+proc capture_clock_pins {macro} {
+    global scan_pins
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend pins [get_pins [[$load getInst] getName]/[dict get $scan_pins clock]]
+            }
+        }
+    }
+    return $pins
+}
+
+# nets of the free tree below the root, each with its driver's output pin
+proc free_tree_nets {} {
+    set found {}
+    set nets [list [clock_root_net]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found [list [$out getNet] $out]
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A candidate's distance is that of its nearest pin, since the macro's wire branches
+# from there. Candidates are tried nearest first, and a try whose lead, own wire
+# included, falls outside the bounds is taken back.
+proc pin_place {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc table_lead {macro captures} {
+    global macro_clock_pin
+    expr {[tcl::mathop::+ {*}[lmap pin $captures { clock_latency $pin slow }]] / [llength $captures] \
+        - [clock_latency [get_pins [$macro getName]/$macro_clock_pin] slow]}
+}
+
+set tree_nets {}
+set removed {}
+foreach item [free_tree_nets] {
+    lassign $item net out
+    lappend tree_nets [list $net [clock_latency [get_pins [[$out getInst] getName]/[[$out getMTerm] getName]] slow] \
+        [lmap iterm [$net getITerms] { pin_place $iterm }]]
+}
+foreach macro [insts_of_master $table_macro] {
+    set clock_iterm [$macro findITerm $macro_clock_pin]
+    set captures [capture_clock_pins $macro]
+    if {![llength $captures]} { error "no capture registers at [$macro getName]" }
+    set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { clock_latency $pin slow }]] / [llength $captures]}]
+    lassign [pin_place $clock_iterm] x y
+    set candidates {}
+    foreach item $tree_nets {
+        lassign $item net arrival places
+        if {$net in $removed} continue
+        set lead [expr {$capture_mean - $arrival}]
+        # the macro's own wire takes up to about 0.3 ns of the lead
+        if {$lead < $table_clock_lead || $lead > $table_clock_lead_max + 0.3} continue
+        set distance [tcl::mathfunc::min {*}[lmap place $places { expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)} }]]
+        lappend candidates [list $distance $net]
+    }
+    set old [$clock_iterm getNet]
+    set taken ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
+        lassign $candidate distance net
+        global_route -start_incremental
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set lead [table_lead $macro $captures]
+        puts [format "  try %s %.1f um away: lead %.3f ns" [$net getName] $distance $lead]
+        if {$lead >= $table_clock_lead && $lead <= $table_clock_lead_max} {
+            set taken $candidate
+            break
+        }
+        global_route -start_incremental
+        $clock_iterm disconnect
+        $clock_iterm connect $old
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    if {$taken eq ""} { error "no tree net leads the capture registers of [$macro getName] by $table_clock_lead to $table_clock_lead_max ns" }
+
+    # a leaf buffer that clocked the macro alone goes with it
+    set driver [clock_driver $old]
+    if {[llength [$old getITerms]] == 1 && [string match clkbuf* [[$driver getInst] getName]]} {
+        set leaf [$driver getInst]
+        global_route -start_incremental
+        foreach iterm [$leaf getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+        odb::dbInst_destroy $leaf
+        lappend removed $old
+        odb::dbNet_destroy $old
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    puts [format "table clock lead %s: %.3f ns over %d capture registers, from %s %.1f um away" \
+        [$macro getName] [table_lead $macro $captures] [llength $captures] [[lindex $taken 1] getName] [lindex $taken 0]]
+}
+
 # insertion delay and skew at both corners
 set tree {}
 foreach corner {slow fast} {

@@ -28,6 +28,68 @@ foreach {unit fence} $unit_fences {
     puts "fence $unit: $members cells in [join $zone_list {, }]"
 }
 
+# Each macro output is captured by a register at its pin. Left to the placer, the
+# queue macros' capture registers drifted up to 900 um towards the lanes, and their
+# reads missed setup at 7.50 ns on that wire. They are put in rows along the pin edge,
+# each under its own pin, and held there while the rest is placed.
+set block [ord::get_db_block]
+set rows [$block getRows]
+set row_bottom [[lindex $rows 0] getOrigin]
+set row_step [dbu $row_height]
+set held {}
+foreach inst [concat [insts_of_master $queue_macro] [insts_of_master $table_macro]] {
+    set box [$inst getBBox]
+    set captures {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+        if {[llength $loads] != 1 || [[lindex $loads 0] isBlock]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] does not drive one register"
+        }
+        set pin [$iterm getBBox]
+        lappend captures [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [lindex $loads 0]]
+    }
+    # rows below a macro whose pins are on its lower edge, above one mirrored
+    set pin_y [[lindex [lmap iterm [$inst getITerms] { expr {[string match A_DOUT* [[$iterm getMTerm] getName]] ? $iterm : [continue]} }] 0] getBBox]
+    if {abs([$pin_y yMin] - [$box yMin]) < abs([$pin_y yMax] - [$box yMax])} {
+        set first [expr {int(floor(([$box yMin] - [dbu $macro_halo] - [lindex $row_bottom 1]) / double($row_step))) - 1}]
+        set direction -1
+    } else {
+        set first [expr {int(ceil(([$box yMax] + [dbu $macro_halo] - [lindex $row_bottom 1]) / double($row_step)))}]
+        set direction 1
+    }
+    set cursor [lrepeat $capture_rows 0]
+    foreach capture [lsort -integer -index 0 $captures] {
+        lassign $capture pin_x register
+        set width [[$register getMaster] getWidth]
+        set x [expr {$pin_x - $width / 2}]
+        # the first row with room at the pin, else the row that is free soonest
+        set row -1
+        for {set index 0} {$index < $capture_rows} {incr index} {
+            if {[lindex $cursor $index] <= $x} {
+                set row $index
+                break
+            }
+        }
+        if {$row < 0} {
+            set row [lsearch -exact $cursor [tcl::mathfunc::min {*}$cursor]]
+            set x [lindex $cursor $row]
+        }
+        set x [expr {[lindex $row_bottom 0] + round(($x - [lindex $row_bottom 0]) / double([dbu $site_width])) * [dbu $site_width]}]
+        set row_index [expr {$first + $direction * $row}]
+        $register setLocation $x [expr {[lindex $row_bottom 1] + $row_index * $row_step}]
+        $register setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+        $register setPlacementStatus FIRM
+        lset cursor $row [expr {$x + $width}]
+        lappend held $register
+    }
+}
+puts "capture registers at the macro pins: [llength $held]"
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 save_stage

@@ -4,6 +4,11 @@ set clock_fanout 8
 set clock_max_skew 0.15
 set macro_clock_pin A_CLK
 
+# planned lead of each table macro's clock over the mean of its capture registers, at
+# the slow corner on global routes: at least the first, never more than the second
+set table_clock_lead 0.15
+set table_clock_lead_max 0.28
+
 # insertion delay agreed with the neighbouring blocks, as the mean over the port
 # registers at the slow corner
 set insertion_target 2.5

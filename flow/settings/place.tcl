@@ -1,6 +1,9 @@
 set place_density 0.60
 set place_seed 1
 
+# rows of capture registers along each macro's pin edge
+set capture_rows 4
+
 # units held to their zones by region, as {unit {instance pattern} {zones}}; none at
 # present, because only registers carry their unit's name and the legaliser then
 # pushes the unnamed logic of a unit out of its region
