@@ -17,14 +17,15 @@ if {[check_antennas]} {
         -top_routing_layer $routing_layer_top
 }
 
-# hold and limits on extracted wires at both corners; new cells are placed and routed in place
+# setup, hold and limits on extracted wires at each corner's capacitance, as sign-off
+# reads them; new cells are placed and routed in place
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners $rules
 follow_tree
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners $rules
 report_corners
-repair_routed $rules
-extract_parasitics -for_timing -ext_model_file $rules
+repair_routed [corner_rules $rules slow] [corner_rules $rules fast]
+extract_corners $rules
 report_corners
 
 puts "antenna violations [check_antennas]"

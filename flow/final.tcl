@@ -12,9 +12,9 @@ check_placement -verbose
 save_stage
 write_verilog [file rootname $::env(STAGE_OUT)].v
 
-# timing on extracted wires at each corner's RC, for our own view only; sign-off
-# extracts its own. The mean clock arrival that the constraints read needs parasitics,
-# and the loads that they set are timed right only once the parasitics are read again.
+# timing on wires extracted as sign-off extracts them, at each corner's RC, for our own
+# view only. The mean clock arrival that the constraints read needs parasitics, and the
+# loads that they set are timed right only once the parasitics are read again.
 extract_corners $platform_dir/rcx_patterns.rules
 follow_tree
 extract_corners $platform_dir/rcx_patterns.rules

@@ -5,9 +5,10 @@ foreach settings {kit floorplan route scan clock} {
 
 # options and steps that only the present layout tool takes
 set global_route_options {}
-proc repair_routed {rules} {
+proc repair_routed {setup_rules hold_rules} {
     error "the layout tool has no hook for repair on a routed design"
 }
+proc match_signoff_extraction {} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
@@ -74,23 +75,85 @@ proc follow_tree {} {
     set_propagated_clock [all_clocks]
 }
 
-# extracted parasitics for each corner, capacitance scaled as the corner's RC
-proc extract_corners {rules} {
+# Cut resistance of each via layer in the technology LEF, which sign-off extracts with.
+# The platform's setRC.tcl, which every stage sources for its estimates, sets the via
+# layers ten times lower, and the database keeps what it set last.
+proc lef_cut_resistance {} {
+    set handle [open [kit_file lef sg13g2_stdcell sg13g2_tech.lef]]
+    set text [read $handle]
+    close $handle
+    set found {}
+    foreach {all layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1\s} $text] {
+        if {[regexp {\sTYPE\s+CUT\s*;} $body] && [regexp {\sRESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    if {![dict size $found]} { error "no cut layer with a resistance in the technology LEF" }
+    return $found
+}
+
+# extraction as sign-off's: its via resistance, and the layout tool's engine nearest to it
+proc prepare_extraction {} {
+    dict for {layer ohms} [lef_cut_resistance] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    match_signoff_extraction
+}
+
+# a copy of the extraction rules with every capacitance scaled, for a corner's RC
+proc scaled_rules {rules scale file} {
+    set input [open $rules]
+    set output [open $file w]
+    set kind ""
+    set table 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Metal \d+ (\w+)} $line -> word]} {
+            set kind $word
+        } elseif {[string match "DIST count*" $line]} {
+            set table 1
+        } elseif {[string match "END DIST*" $line]} {
+            set table 0
+        } elseif {$table && $kind ne "RESOVER" && [llength $line] == 4} {
+            # distance, coupling and fringe capacitance, resistance
+            lassign $line distance coupling fringe resistance
+            set line [list $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    return $file
+}
+
+# the rules at one corner's capacitance, beside the stage's database
+proc corner_rules {rules corner} {
     global corner_capacitance
-    set nominal [file rootname $::env(STAGE_OUT)]_nominal.spef
-    extract_parasitics -ext_model_file $rules
-    write_spef $nominal
+    scaled_rules $rules [dict get $corner_capacitance $corner] [file rootname $::env(STAGE_OUT)]_$corner.rules
+}
+
+# a SPEF file with its capacitance unit scaled
+proc scale_spef {nominal scale scaled} {
     set handle [open $nominal]
     set text [read $handle]
     close $handle
-    if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)} $text -> unit scale_unit]} {
+    if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)} $text -> unit unit_name]} {
         error "no C_UNIT line in $nominal"
     }
+    set handle [open $scaled w]
+    puts -nonewline $handle [regsub {\*C_UNIT\s+[^\n]*} $text "*C_UNIT [expr {$unit * $scale}] $unit_name"]
+    close $handle
+}
+
+# extracted parasitics for each corner, capacitance scaled as the corner's RC
+proc extract_corners {rules} {
+    global corner_capacitance
+    prepare_extraction
+    set nominal [file rootname $::env(STAGE_OUT)]_nominal.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $nominal
     dict for {corner scale} $corner_capacitance {
         set scaled [file rootname $::env(STAGE_OUT)]_$corner.spef
-        set handle [open $scaled w]
-        puts -nonewline $handle [regsub {\*C_UNIT\s+[^\n]*} $text "*C_UNIT [expr {$unit * $scale}] $scale_unit"]
-        close $handle
+        scale_spef $nominal $scale $scaled
         read_spef -corner $corner $scaled
     }
 }

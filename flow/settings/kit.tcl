@@ -21,6 +21,7 @@ set top_track_offset 1.46
 set top_track_pitch 2.28
 
 # Sign-off times the slow corner with maximum and the fast corner with minimum
-# interconnect capacitance, 12% either side of the extraction rules' nominal value.
-# The flow's last timing report scales its extraction the same way.
+# interconnect capacitance, 12% either side of the extraction rules' nominal value, and
+# leaves resistance nominal. The routed repair and the flow's timing reports scale their
+# extraction the same way.
 set corner_capacitance {slow 1.12 fast 0.88}
