@@ -3,6 +3,10 @@
 VIEWS_BUILD ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
+# speed grades by core clock period in ns, which the mode constraints read as CORE_PERIOD
+VIEW_GRADES := 7.50 8.51
+grade_name = $(subst .,p,$(1))ns
+VIEW_MODE_GRADES := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(mode)_$(call grade_name,$(grade))))
 VIEW_SCRIPTS := flow/views/common.tcl $(SETTINGS)
 
 .PHONY: views views-a views-b views-b-change2
@@ -12,13 +16,21 @@ views-b: $(VIEWS_BUILD)/b/check.txt
 views-b-change2: $(VIEWS_BUILD)/b_change2/check.txt
 
 # The databases are named by their absolute paths, which no rule makes, so that a view
-# target never starts a layout or ECO run and stops when its database is missing.
+# target never starts a layout or ECO run and stops when its database is missing. With
+# an absolute FLOW or ECO_BUILD the flow's and ECO's own rules have those names, and a
+# view target would rebuild the layout from the present sources.
+ifneq ($(filter /%,$(FLOW) $(ECO_BUILD)),)
+ifneq ($(filter views%,$(MAKECMDGOALS)),)
+$(error the view targets need FLOW and ECO_BUILD as relative paths)
+endif
+endif
+
 define stepping_views
 $(1)_views := $(VIEWS_BUILD)/$(1)
 $(1)_database := $(abspath $(2))
 $(1)_files := $$(addprefix $$($(1)_views)/copynet,.gds .lef .v _pg.v \
 	$$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) \
-	$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),_$$(mode)_$$(corner).sdc)))
+	$$(foreach view,$(VIEW_MODE_GRADES),$$(foreach corner,$(VIEW_CORNERS),_$$(view)_$$(corner).sdc)))
 
 $$($(1)_views)/copynet.gds: $$($(1)_database:.odb=.gds)
 	mkdir -p $$(@D)
@@ -51,31 +63,33 @@ $$($(1)_views)/work/model_%.txt: $$($(1)_views)/copynet_%.lib $$($(1)_views)/cop
 
 $$($(1)_views)/check.txt: scripts/check_views.py $$($(1)_files) \
 		$$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/work/block_$$(corner).txt $$($(1)_views)/work/model_$$(corner).txt) \
-		$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/work/mode_$$(mode)_$$(corner)_written.txt))
+		$$(foreach view,$(VIEW_MODE_GRADES),$$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/work/mode_$$(view)_$$(corner)_written.txt))
 	python3 scripts/check_views.py \
 		$$(foreach corner,$(VIEW_CORNERS),--corner $$(corner) $$(@D)/work/block_$$(corner).txt $$(@D)/work/model_$$(corner).txt) \
-		$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),--mode $$(mode) \
-			$$(@D)/work/mode_$$(mode)_$$(corner)_source.txt $$(@D)/work/mode_$$(mode)_$$(corner)_written.txt)) \
+		$$(foreach view,$(VIEW_MODE_GRADES),$$(foreach corner,$(VIEW_CORNERS),--mode $$(view) \
+			$$(@D)/work/mode_$$(view)_$$(corner)_source.txt $$(@D)/work/mode_$$(view)_$$(corner)_written.txt)) \
 		> $$@.part; status=$$$$?; grep -E '^(\S+: [0-9]+ port checks|VIEWS|FAIL)' $$@.part; \
 		if [ $$$$status -eq 0 ]; then mv $$@.part $$@; else exit 1; fi
 endef
 
-# Each mode is written at each corner from a session of that corner alone, as sign-off
-# reads it, with the tree's reference register named; the slacks that the project's
-# own constraints give are kept to compare the written ones with.
+# Each mode is written at each grade and corner from a session of that corner alone, as
+# sign-off reads it, with the tree's reference register named; the slacks that the
+# project's own constraints give at that grade are kept to compare the written ones with.
+# Arguments: stepping, mode, grade, and the view's name of mode and grade.
 define mode_views
-$$($(1)_views)/copynet_$(2)_%.sdc: constraints/$(2).sdc $$($(1)_views)/copynet_%.spef flow/views/modes.tcl \
+$$($(1)_views)/copynet_$(4)_%.sdc: constraints/$(2).sdc $$($(1)_views)/copynet_%.spef flow/views/modes.tcl \
 		$(VIEW_SCRIPTS)
-	VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) VIEW_DIR=$$(@D) \
-		VIEW_MODE_SDC=$$< VIEW_MODE_OUT=$$@ VIEW_REPORT=$$(@D)/work/mode_$(2)_$$*_source.txt \
-		$$(call layout,flow/views/modes.tcl,$$(@D)/work/mode_$(2)_$$*_source.log)
+	CORE_PERIOD=$(3) VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) VIEW_DIR=$$(@D) \
+		VIEW_MODE_SDC=$$< VIEW_MODE_OUT=$$@ VIEW_REPORT=$$(@D)/work/mode_$(4)_$$*_source.txt \
+		$$(call layout,flow/views/modes.tcl,$$(@D)/work/mode_$(4)_$$*_source.log)
 
-$$($(1)_views)/work/mode_$(2)_%_written.txt: $$($(1)_views)/copynet_$(2)_%.sdc flow/views/modes.tcl $(VIEW_SCRIPTS)
+$$($(1)_views)/work/mode_$(4)_%_written.txt: $$($(1)_views)/copynet_$(4)_%.sdc flow/views/modes.tcl $(VIEW_SCRIPTS)
 	VIEW_CORNER=$$(firstword $$(subst _, ,$$*)) VIEW_DB=$$($(1)_database) VIEW_DIR=$$(@D)/.. \
-		VIEW_MODE_SDC=$$< VIEW_REPORT=$$@ $$(call layout,flow/views/modes.tcl,$$(@D)/mode_$(2)_$$*_written.log)
+		VIEW_MODE_SDC=$$< VIEW_REPORT=$$@ $$(call layout,flow/views/modes.tcl,$$(@D)/mode_$(4)_$$*_written.log)
 endef
 
 $(eval $(call stepping_views,a,$(FLOW)/final.odb))
 $(eval $(call stepping_views,b,$(ECO_BUILD)/both/flow/final.odb))
 $(eval $(call stepping_views,b_change2,$(ECO_BUILD)/change2/flow/final.odb))
-$(foreach stepping,a b b_change2,$(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(stepping),$(mode)))))
+$(foreach stepping,a b b_change2,$(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES), \
+	$(eval $(call mode_views,$(stepping),$(mode),$(grade),$(mode)_$(call grade_name,$(grade)))))))

@@ -10,11 +10,12 @@ proc corner_name {corner} {
     lindex [dict get $corners $corner] 0
 }
 
-# The database's via resistance is kept as the flow's final report reads it, because
-# that extraction agrees with sign-off's to 20 ps on the worst setup path.
+# the layout, with its wires extracted as the flow's final report extracts them, which
+# reads within 0.014 ns of sign-off on the worst setup end points (run 33)
 proc read_layout {corner_names} {
     read_kit $corner_names
     read_db $::env(VIEW_DB)
+    prepare_extraction
 }
 
 # a copy of an SDC without the commands named

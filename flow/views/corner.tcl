@@ -34,5 +34,15 @@ read_spef $spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The model writer drives test_mode with a transition of its own, whatever the session
+# sets, and counts the select's slew at the clock mux into the late latency of every
+# clock arc (40 ps at the slow corner where test_mode reaches the select unbuffered).
+# test_mode is held still in both modes, so its arc through the select is cut here.
+set clock_mux [get_cells u_clock_mux.u_cell]
+if {![llength $clock_mux]} {
+    error "no clock mux u_clock_mux.u_cell"
+}
+set_disable_timing -from S -to X $clock_mux
+
 write_timing_model -corner $corner -library_name copynet_[corner_name $corner] -cell_name copynet \
     $views/copynet_[corner_name $corner].lib
