@@ -1,0 +1,20 @@
+# worst late path of each end point under a slack bound, timed on the parasitics of a
+# sign-off run at its slow corner, and the end points sorted into path classes
+
+PATHS_OUT ?= $(FLOW)/paths
+PATHS_SIGNOFF ?= $(FLOW)/signoff
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_SLACK ?= 0.3
+PATHS_PERIOD ?= 7.50
+
+.PHONY: timing-paths
+
+timing-paths:
+	mkdir -p $(PATHS_OUT)
+	rm -f $(PATHS_OUT)/paths.tsv
+	CORE_PERIOD=$(PATHS_PERIOD) PATHS_LEFS="$(TECH_LEF) $(CELL_LEFS)" PATHS_LIBERTY="$(LIBERTY)" \
+		PATHS_DEF=$(PATHS_DEF) PATHS_SPEF="$$(ls $(PATHS_SIGNOFF)/parasitics/*slow*.spef)" \
+		PATHS_SDC=constraints/func.sdc PATHS_SLACK=$(PATHS_SLACK) PATHS_REPORT=$(PATHS_OUT)/paths.tsv \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/timing_paths.tcl > $(PATHS_OUT)/paths.log 2>&1 \
+		|| { tail -5 $(PATHS_OUT)/paths.log; exit 1; }
+	python3 scripts/timing_classes.py $(PATHS_OUT)/paths.tsv --period $(PATHS_PERIOD) | tee $(PATHS_OUT)/classes.txt
