@@ -419,7 +419,7 @@ Clocks and modes
      - Mode
    * - ``clk``
      - ``clk``
-     - 8.51 ns
+     - 7.50 ns (133.3 MHz grade) or 8.51 ns (117.5 MHz grade)
      - func
    * - ``scan_clk``
      - ``scan_clk``
@@ -432,11 +432,15 @@ at 1. The two clocks are never active together. ``cn_clock_mux`` selects
 clock tree. The clock enters at the north edge. The tree is one balanced tree
 from the multiplexer through the clock gates to every flip-flop and every
 macro clock pin, with a fanout of at most 8, and a delay cell between the
-multiplexer and the tree brings the insertion delay to its target.
+multiplexer and the tree brings the insertion delay to its target. The four
+table macros are the planned exception: each is clocked ahead of its capture
+registers (section Speed grades).
 
 The tree is built to an insertion delay of 2.5 ns with a tolerance of 0.25 ns
-at the slow corner, taken as the mean over the port registers. The limit is
-3.0 ns and the skew limit is 0.6 ns, in both steppings. The neighbouring
+at the slow corner, taken as the mean over the port registers. The limit of
+3.0 ns holds for the latest sink, and the skew limit of 0.6 ns for the spread
+of arrivals over every sink (each flip-flop and macro clock pin, the clock
+gates' own pins not counted), in both steppings. The neighbouring
 blocks build to the same target, so cells cross between blocks
 system-synchronously, and the target is stated in the integration notes. The
 earliest and latest clock arrival at the port registers are checked at both
@@ -794,8 +798,11 @@ unused and ``scan_out`` is tied low.
 Budgets
 =======
 
-At the slow corner (1.08 V, 125 °C) a register-to-register path has 8.51 ns less 0.26 ns of
-setup uncertainty, with 5% derate on cells and nets. Hold uncertainty is
+The figures below are those of the 117.5 MHz grade, for which the block was
+planned. Section Speed grades gives the budgets of the 7.50 ns grade, to
+which the layout is built. At the slow corner (1.08 V, 125 °C) a
+register-to-register path has 8.51 ns less 0.26 ns of setup uncertainty, with
+5% derate on cells and nets. Hold uncertainty is
 50 ps. A queue macro reads in 5.2 ns and a table in 6.4 ns after the clock at
 the slow corner, which leaves about 2.5 ns and 1.2 ns after derate, so each
 ``A_DOUT`` bit goes straight into a flip-flop placed at its pin. The first
@@ -804,10 +811,13 @@ select in the cycle. The SRAM data and address inputs need about 1.0 ns of
 hold at the slow corner and 0.4 ns at the fast one, so about 700 macro inputs
 get delay cells, placed in the channels.
 
-Port budgets count from the mean clock arrival at the port registers. A
-port path is one flip-flop at the pin and at most a buffer, estimated below
-1.0 ns at the slow corner, which gives the planned slacks below. Measured
-slacks are recorded with the runs.
+Port budgets count from the mean clock arrival at the port registers, taken
+at each corner over that corner's own arrivals. An input path is a buffer and
+one flip-flop at the pin, estimated below 1.0 ns at the slow corner. An output
+path is one flip-flop at the pin and the delay cells that hold the output
+0.55 ns past the mean arrival at the fast corner, about 0.6 ns there and up to
+2 ns at the slow corner, which gives the planned slacks below. Measured slacks
+are recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -827,11 +837,11 @@ slacks are recorded with the runs.
    * - ``queue_ready``
      - output 4.6 ns
      - 3.65 ns
-     - 2.6 ns or more
+     - 1.0 ns or more
    * - ``out_*``
      - output 3.0 ns
      - 5.25 ns
-     - 4.2 ns or more
+     - 2.6 ns or more
    * - ``scan_in``, ``scan_out``
      - 16 ns on 40 ns
      - 23.74 ns
@@ -851,6 +861,240 @@ registers. Release 2.0 gates the clocks of the registers that load rarely
 (section Clock gating), which removes most of those gates: 37,623 cells, with
 the same 12,663 registers.
 Static IR drop of the block is at most 2% per rail.
+
+Speed grades
+============
+
+The block is sold in two speed grades from the same layouts: 133.3 MHz
+(7.50 ns) and 117.5 MHz (8.51 ns). The function, the 32-cycle slot, the cycle
+of every pin, the die and the pins are the same in both. The port blocks and
+the routing fabric take their share of each boundary path in proportion to
+the period, which gives the budgets below, and every other target of this
+specification holds in both grades. The layout is built to 7.50 ns, whose
+budgets are also the stricter at every port, and each layout is signed off at
+both grades. The functional constraints take the period from the variable
+``CORE_PERIOD`` (7.50 unless set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - ``in_*`` input
+     - ``slot_sync`` input
+     - ``queue_ready`` output
+     - ``out_*`` output
+   * - 133.3 MHz
+     - 7.50 ns
+     - 3.00 ns
+     - 3.35 ns
+     - 4.06 ns
+     - 2.65 ns
+   * - 117.5 MHz
+     - 8.51 ns
+     - 3.4 ns
+     - 3.8 ns
+     - 4.6 ns
+     - 3.0 ns
+
+Outputs hold 0.55 ns past the mean clock arrival in both grades. Workload
+power at the typical corner is at most 82.45 mW at 117.5 MHz (release 2.0's
+78.53 mW and 5%) and at most 93.55 mW at 133.3 MHz, the same energy per
+cycle. Each grade's power is taken from the workload run at its own period.
+
+Timing picture at 7.50 ns
+-------------------------
+
+Release 2.0's routed stepping A, built to 8.51 ns, was timed by sign-off at
+7.50 ns with this grade's budgets (run 34). Setup missed at 17 of 26,523 end
+points, by 1.316 ns in all and by 0.394 ns at worst. Hold does not depend on
+the period and passed. The end points within 0.3 ns of the clock are sorted
+below by what their worst path crosses (``make timing-paths`` on sign-off's
+parasitics, whose slacks agree with sign-off's report to 12 ps). Depth counts
+the cells of the worst path, wire share is the part of its delay spent
+driving wire rather than pins, and length adds up the hops between its cells.
+
+.. list-table:: Release 2.0 at 7.50 ns, end points under 0.3 ns of slack
+   :header-rows: 1
+
+   * - Class
+     - End points
+     - Failing
+     - Worst slack
+     - TNS
+     - Depth
+     - Wire share
+     - Length
+   * - table read
+     - 128
+     - 0
+     - 0.106 ns
+     - 0
+     - 0
+     - at the pin
+     - at the pin
+   * - queue macro read
+     - 12
+     - 3
+     - -0.096 ns
+     - -0.192 ns
+     - 3
+     - 0.97
+     - 425 um
+   * - queue read control (``run_head`` to ``read_active``)
+     - 2
+     - 2
+     - -0.394 ns
+     - -0.633 ns
+     - 16
+     - 0.75
+     - 3,026 um
+   * - deep logic within a unit (ingress status counters)
+     - 27
+     - 12
+     - -0.082 ns
+     - -0.523 ns
+     - 55
+     - 0.26
+     - 1,948 um
+   * - unit to unit (``queue_ready`` to the drop counter)
+     - 2
+     - 0
+     - 0.158 ns
+     - 0
+     - 37
+     - 0.28
+     - 2,071 um
+   * - output port (``queue_ready``)
+     - 1
+     - 0
+     - 0.283 ns
+     - 0
+     - 12
+     - 0.36
+     - 509 um
+
+No input port, copy output, clock gate enable, banyan stage, lane into the
+banyan or interval of the running adder has an end point under 0.3 ns. The
+worst path of each class spends the 7.50 ns cycle as follows, in ns. The
+delays carry the 5% derate, whose share is given apart. The check is setup
+and uncertainty less the credit of the common clock path, and the clock term
+is the early arrival at the capture register less the late arrival at the
+launch.
+
+.. list-table:: Budget of the worst path of each class at 7.50 ns
+   :header-rows: 1
+
+   * - Class
+     - Clock to output
+     - Logic
+     - Wire
+     - Of which derate
+     - Check
+     - Clock
+     - Slack
+   * - table read
+     - 6.765
+     - 0
+     - 0
+     - 0.322
+     - 0.407
+     - -0.222
+     - 0.106
+   * - queue macro read
+     - 5.508
+     - 0.036
+     - 1.128
+     - 0.318
+     - 0.710
+     - -0.214
+     - -0.096
+   * - queue read control
+     - 0.423
+     - 1.725
+     - 5.126
+     - 0.346
+     - 0.462
+     - -0.158
+     - -0.394
+   * - deep logic within a unit
+     - 0.367
+     - 4.827
+     - 1.658
+     - 0.326
+     - 0.437
+     - -0.293
+     - -0.082
+   * - unit to unit
+     - 0.393
+     - 4.449
+     - 1.761
+     - 0.314
+     - 0.448
+     - -0.290
+     - 0.158
+
+Plan by class
+-------------
+
+Table read
+   A table reads in 6.4 ns at the slow corner (6.77 ns with its load and the
+   derate), and its capture registers already sit within 83 um of its pins, so
+   logic, wire and placement have nothing to give. Release 2.0 clocked the
+   macro 0.22 ns after its capture registers, as the path sees it, so the
+   clock term is the one to move. The tables read in consecutive cycles, so no
+   read schedule that keeps the pins' cycles gives a second cycle. After the
+   tree is built, each table macro's clock pin therefore moves to the net of
+   the free tree, nearest the pin, whose arrival leads the mean arrival of its
+   32 capture registers by 0.15 to 0.28 ns on global routes, the macro's own
+   new wire included. The lead is bounded above by the skew limit, since the
+   table pins become the earliest sinks and the latest sinks gain about
+   0.16 ns through repair and routing. The lead costs the setup of the
+   macro's address, data and enables, which keep over 5 ns, and adds the same
+   to their hold slack, so fewer hold cells are needed there. The capture
+   registers' hold slack falls by the lead but keeps about 2 ns at the fast
+   corner, because the macro's output changes no earlier than its fast
+   clock-to-output of 2.3 ns. Sign-off checks the read, the macro's inputs and
+   the captures at both corners, and the clock check measures the skew over
+   every sink, table pins included.
+
+Queue macro read
+   The capture registers had drifted from their pins, by 112 to 405 um on
+   average per macro and up to 910 um, because the placer pulled them toward
+   the lanes, and the macro output crossed that wire through two buffers at a
+   slew of 1.07 ns. The floorplan now puts each capture register under its pin
+   before global placement (section Placement), which leaves the read about
+   1 ns. The wire moves to the path from the capture register to the
+   serializer, which has no logic.
+
+Queue read control, deep logic and unit to unit
+   These paths are long in wire (``read_active``) or in logic (the ingress
+   counters add the accepted arrivals of a slot in one cycle), but release 2.0
+   was repaired to 8.51 ns and never asked for more. Repaired to 7.50 ns, the
+   first layout at this grade, with no other change, closed all three classes
+   with at least 0.3 ns by sign-off's timing (run 34, layout A1), so the fix is
+   the flow's repair at the new period, with the flow and its routed repair
+   reading the wires as sign-off does (run 33). Moving the lane index
+   compare of ``read_active`` one cycle earlier, which the read start of
+   cycle 18 allows, was kept in reserve and not needed.
+
+Ports, clock gate enables, banyan and intervals
+   These keep their structure. The clock gate enables are timed as a class of
+   their own at both corners.
+
+No class needs an RTL change, so the RTL of this revision is release 2.0's.
+
+Stepping B at 7.50 ns
+---------------------
+
+Change 1 puts a decrement of spare gates between the run count and total and
+their loads. Its gates and wires took 2.4 ns on the routed database, and a
+spare gate's wire on a tapped net took up to 0.2 ns from the paths already
+there, so the layout holds every path from ``run_count``, ``run_total``,
+``reserve_out15`` and the first prefix sums 2.6 ns inside the clock (release
+2.0: 2.0 ns). This bound covers the paths from ``run_count`` into
+``read_active``. Change 2's registers keep their 0.5 ns. The room for both
+changes is reported after placement and on the final design.
 
 Floorplan
 =========
@@ -900,7 +1144,9 @@ The eight queue macros form a column in the middle of the die, in four pairs.
 The two macros of a pair face an 80 um channel with their pin edges, the upper
 one placed R0 and the lower one MX, and pairs meet back to back at a pitch of
 317.56 um. The capture flip-flops and the SRAM input hold buffers are placed in
-the channels under their pins. The ingress registers, the concentrator and the
+the channels under their pins. The capture flip-flops are put there before
+global placement, in up to four rows along the pin edge with each under its
+own pin, and held while the rest is placed. The ingress registers, the concentrator and the
 bank writers lie west of the column in port order, and the serializers and the
 broadcast banyan lie east of it. Tables T0 and T1 (outputs 0 to 7) are placed
 north of the column with their pins facing south (R0), and T2 and T3 south of
