@@ -382,3 +382,141 @@ counts of 289 west, 288 east and 38 north, the port slacks, and the equality
 of change 1's count cut with a 15-copy limit for runs of two or more cells.
 The RTL asserts the non-blocking property in each network element and both
 queue margins in all runs.
+
+The 7.50 ns speed grade was reviewed twice. The work order itself produced
+DR-35 to DR-39, and the plan in the specification's section Speed grades, given
+with the requirements to a reviewer who had no part in it, produced DR-40 to
+DR-47. Runs 33 to 35 hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-35
+     - serious
+     - The timing picture was to be read from the flow's own slow-corner
+       report, which reads ``read_active[0]`` at +0.235 ns where sign-off
+       reads +0.616 ns at 8.51 ns. At 7.50 ns it would show -0.775 ns for
+       sign-off's -0.394 ns, and a repair aimed at it would spend cells on
+       0.38 ns that sign-off does not see.
+     - The picture is sign-off's timing of release 2.0 at 7.50 ns, classed on
+       sign-off's parasitics. The flow's extraction and routed repair were
+       brought to sign-off's reading.
+     - Run 34 (picture), run 33 (three readings of the worst 100 end points
+       before and after).
+   * - DR-36
+     - serious
+     - A table reads in 6.4 ns, so its read keeps about 0.2 ns at 7.50 ns,
+       less than release 2.0's skew of 0.295 ns, and the tables read in
+       consecutive cycles.
+     - Each table macro is clocked 0.15 to 0.28 ns ahead of its capture
+       registers (section Speed grades).
+     - Sign-off timing at 7.50 ns, table read setup at the slow corner and
+       the table pins' hold at the fast one (runs 34 and 35).
+   * - DR-37
+     - serious
+     - The layout held change 1's registers 2.0 ns inside the clock while the
+       change took 2.4 ns, so a path closed to its bound fails by 0.4 ns in
+       stepping B, and ``run_count`` also starts paths into ``read_active``.
+     - The reserve is 2.6 ns, from the 2.4 ns of the change and 0.2 ns for a
+       spare's wire on a tapped net, reported after placement and on the
+       final design, and stepping B is signed off at 7.50 ns.
+     - Stepping B timing at 7.50 ns (runs 34 and 35).
+   * - DR-38
+     - minor
+     - The output budgets allowed an SDC minimum of 0.0, while the
+       specification holds outputs 0.55 ns past the mean clock arrival, so
+       sign-off would pass a cut of the hold cells that fails at the
+       neighbour.
+     - The 7.50 ns grade's limits set the output minimum to -0.55 ns, as the
+       constraints do.
+     - Sign-off's port budget and output hold checks at 7.50 ns.
+   * - DR-39
+     - minor
+     - The 5% power ceiling was stated as 82.5 mW and said nothing of the
+       faster grade, whose netlist draws about 89 mW at 133.3 MHz.
+     - 82.45 mW at 117.5 MHz and 93.55 mW at 133.3 MHz, the same energy per
+       cycle, each from the workload at its own period.
+     - Sign-off power at both grades.
+   * - DR-40
+     - serious
+     - A table lead of up to 0.35 ns on global routes, with the 0.25 to
+       0.32 ns spread that the tree reaches after routing, gives 0.67 ns of
+       skew over every sink, above the 0.6 ns limit.
+     - The lead is bounded to 0.15 to 0.28 ns, the upper bound set by the
+       skew, and each table takes the tree net nearest its pin whose lead,
+       its own wire included, falls inside the bounds.
+     - Clock check over every sink, table pins included, at both corners on
+       sign-off's parasitics (run 34: 0.358 ns on layout A9).
+   * - DR-41
+     - serious
+     - Change 1's reserve of 2.6 ns equals the 2.4 ns of release 2.0's
+       change and 0.2 ns of loading, with nothing for a new placement, where
+       a spare one grid pitch farther costs up to 0.32 ns more, and stepping B
+       cannot move a cell to get it back.
+     - Stepping B is built and signed off on every stepping A layout at both
+       grades, so a missed reserve fails the release run. On the 7.50 ns
+       layout the change took 1.82 ns on ``out_active[15]`` (3.226 to
+       1.408 ns), and its worst path keeps 1.388 ns, so 2.6 ns stands.
+     - Stepping B timing at 7.50 ns (run 34, layout A5) and the release run.
+   * - DR-42
+     - minor
+     - The port path was planned as a flip-flop and at most a buffer, which
+       cannot hold an output 0.55 ns past the mean arrival at the fast corner,
+       so the planned output slacks were too high.
+     - The specification counts the hold delay cells into each output path
+       and restates the planned slacks.
+     - Sign-off's port budgets at both grades and output hold at the fast
+       corner (run 34: 0.288 ns on ``out_data``).
+   * - DR-43
+     - minor
+     - The plan did not say that the mean clock arrival is taken at each
+       corner. With the slow corner's 2.5 ns at the fast corner the outputs
+       would need 1.6 ns more delay and miss setup.
+     - Stated in the specification's Budgets.
+     - Sign-off's output hold at the fast corner and setup at the slow one.
+   * - DR-44
+     - minor
+     - The plan left open whether the 3.0 ns limit applies to the mean or the
+       latest sink, and whether clock gate pins count in the skew, where a
+       bank gate's pin arrives 0.85 ns before its rows.
+     - The limit applies to the latest sink, and the skew spans every
+       flip-flop and macro clock pin, the gates' own pins not counted, as the
+       clock check measures it.
+     - Clock check (latest sink 2.606 ns on layout A9).
+   * - DR-45
+     - minor
+     - Change 2's reserve of 0.5 ns is exceeded by 0.015 ns if its A21O sits
+       at the far end of the 120 um reach on a diagonal.
+     - None needed on this layout: the change cost 0.155 ns on the discard
+       bit (3.398 to 3.243 ns), and the flag path keeps 2.835 ns.
+     - Stepping B timing at 7.50 ns (run 34) and the release run.
+   * - DR-46
+     - minor
+     - The plan's text could be read as the lead adding to the macro inputs'
+       hold requirement, which it lowers, and said that the captures' hold
+       was untouched.
+     - Corrected. The lead adds to the macro inputs' hold slack and takes
+       the same from the captures', which keep about 2 ns at the fast corner.
+     - Sign-off hold on the table pins at both corners.
+   * - DR-47
+     - minor
+     - The plan cited one run both for the unrepaired picture and for the
+       layout that closed it, so no run showed that no RTL change was needed.
+     - The runs are named apart: release 2.0 timed at 7.50 ns, and the
+       layouts repaired at 7.50 ns.
+     - Run 34.
+
+The second review also found sound the table read with the lead, by an
+estimate of 0.5 to 0.7 ns that leaves out the common clock path which the lead
+gives up (the layouts of run 34 read 0.12 to 0.29 ns), the queue read with the capture registers at their
+pins (about 1.3 ns), the clock gate enables at 7.50 ns (5.9 ns for the enable
+path), scan shift at 25 MHz on the same tree, the port budgets at 7.50 ns
+(4.24, 3.89, 3.18 and 4.59 ns inside the block, each tighter than at
+8.51 ns), both power ceilings (701.6 pJ per cycle), and change 2's flag path
+(about 3 ns against 6.6 ns).
