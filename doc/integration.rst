@@ -37,6 +37,30 @@ insertion delay, so that cells cross between blocks system-synchronously:
    * - hold of every output after the block's own mean clock arrival
      - at least 0.55 ns, at every corner
 
+The block is sold in two speed grades from the same layout, with ``clk`` at
+7.50 ns (133.3 MHz) or at 8.51 ns (117.5 MHz). The neighbours' share of each
+boundary path scales with the period, which gives these budgets outside the
+block, counted from the block's mean clock arrival at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 7.50 ns grade
+     - 8.51 ns grade
+   * - ``in_*``, input delay
+     - 3.00 ns
+     - 3.4 ns
+   * - ``slot_sync``, input delay
+     - 3.35 ns
+     - 3.8 ns
+   * - ``queue_ready``, output delay
+     - 4.06 ns
+     - 4.6 ns
+   * - ``out_*``, output delay
+     - 2.65 ns
+     - 3.0 ns
+
 The hold rule covers the whole spread that the tolerance allows between two
 blocks (0.5 ns) plus the 50 ps hold uncertainty. Each block must meet it on
 its outputs, so that no block needs hold buffers on its inputs for a
@@ -110,8 +134,9 @@ starts a layout or ECO run. None of the views is kept in the repository.
      - ``copynet_CORNER.spef``
      - extracted in the same run as the corner's model
    * - constraints
-     - ``copynet_MODE_CORNER.sdc``
-     - the mode's constraints as read at that corner, written out
+     - ``copynet_MODE_GRADE_CORNER.sdc``
+     - the mode's constraints at a speed grade (``7p50ns`` or ``8p51ns``) as
+       read at that corner, written out
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
 named by the standard cells' Liberty. The SRAM macros are timed with their own
@@ -136,12 +161,11 @@ rules take off about as much.
 The views time the corners as sign-off does. Each SPEF is the nominal
 extraction with the interconnect capacitance scaled by 1.12 at the slow corner,
 1.0 at the typical corner and 0.88 at the fast corner, given as the file's
-``*C_UNIT``. Resistance stays nominal, and vias keep the resistance that the
-routed database holds, as in the flow's final timing report. On the layout of
-run 18 that extraction read 0.599 ns of setup slack at the slow corner against
-sign-off's 0.620 ns, while the technology LEF's via resistance, ten times
-higher, read 0.537 ns (run 22). With the PDK's spread applied to resistance as
-well, the slack would fall to 0.440 ns.
+``*C_UNIT``. Resistance stays nominal, and the vias take the technology LEF's
+resistance, as in the flow's final timing report, which reads the worst
+hundred setup end points within +0.023 and -0.009 ns of sign-off (run 34). With
+the PDK's spread applied to resistance as well, the slack of release 1.0's
+worst path would have fallen by a further 0.1 ns (run 22).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -186,9 +210,10 @@ clock pin and can't carry that bound, so the model gives the recovery of
 Mode constraints
 ~~~~~~~~~~~~~~~~
 
-Each mode of sign-off (``func`` and ``shift``) is written once for each corner,
-by reading ``constraints/MODE.sdc`` in a run that loads that corner alone with
-its parasitics, after the tree. The port budgets then count from a named
+Each mode of sign-off (``func`` and ``shift``) is written once for each speed
+grade and corner, by reading ``constraints/MODE.sdc`` with ``CORE_PERIOD`` set
+to the grade's period in a run that loads that corner alone with its
+parasitics, after the tree. The timing models do not depend on the grade. The port budgets then count from a named
 register clock pin (``-reference_pin``), the one nearest the mean clock arrival
 at that corner, as sign-off reads them. That register differs between the
 corners, hence one file for each. The written files need no helper script.
@@ -239,9 +264,14 @@ negative difference means that the model is pessimistic:
      - -1.4 to 0.0
 
 Release 1.0's models (run 24) lay within 7.8 ps of its block. Those of release
-2.0 count the late clock latency about 1.3% above the block's at every corner,
-which shows as the uniform offset of input hold and late clock-to-output. The
-cause was not found; the check's bound of 50 ps holds.
+2.0 counted the late clock latency about 1.3% above the block's at every
+corner, which showed as the uniform offset of input hold and late
+clock-to-output in the table above. The model writer gives ``test_mode`` a
+transition of its own and carried the slew of the clock multiplexer's select,
+which ``test_mode`` drives directly in release 2.0, into every clock arc. The
+select's arc is cut before the model is written, since ``test_mode`` is held
+still in both modes, and the largest differences fell to 7.2, 2.3 and 1.5 ps
+at the slow, typical and fast corners on release 2.0's layouts (run 32).
 
 In run 22 the models counted the late clock latency about 1.5% above the
 block's, and input hold and the late clock-to-output were pessimistic by up to
