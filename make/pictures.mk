@@ -5,12 +5,14 @@ PICTURE_LEFS = $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
 .PHONY: picture-units picture-readme spare-map spare-list
 
-# cells by unit, on the routed layout so that the clock tree and repair buffers show
+# cells by unit, on the routed layout so that the clock tree and repair buffers show,
+# with the worst path of each class that make timing-paths lists, where it has run
 UNIT_PICTURE_DEF ?= $(FINAL_DEF)
+UNIT_PICTURE_PATHS ?= $(wildcard $(FLOW)/paths/worst.tsv)
 
 picture-units:
 	python3 scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) $(PICTURE_LEFS) --width 1100 --legend --gates \
-		--out doc/placement.png
+		$(if $(UNIT_PICTURE_PATHS),--paths $(UNIT_PICTURE_PATHS)) --out doc/placement.png
 
 # The README's picture gives each repair buffer the colour of the unit it serves,
 # because grey buffers blur the units at 360 pixels.

@@ -2,7 +2,7 @@
 # sign-off run at its slow corner, and the end points sorted into path classes
 
 PATHS_OUT ?= $(FLOW)/paths
-PATHS_SIGNOFF ?= $(FLOW)/signoff
+PATHS_SIGNOFF ?= $(FLOW)/signoff-fast
 PATHS_DEF ?= $(FINAL_DEF)
 PATHS_SLACK ?= 0.3
 PATHS_PERIOD ?= 7.50
@@ -17,4 +17,5 @@ timing-paths:
 		PATHS_SDC=constraints/func.sdc PATHS_SLACK=$(PATHS_SLACK) PATHS_REPORT=$(PATHS_OUT)/paths.tsv \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/timing_paths.tcl > $(PATHS_OUT)/paths.log 2>&1 \
 		|| { tail -5 $(PATHS_OUT)/paths.log; exit 1; }
-	python3 scripts/timing_classes.py $(PATHS_OUT)/paths.tsv --period $(PATHS_PERIOD) | tee $(PATHS_OUT)/classes.txt
+	python3 scripts/timing_classes.py $(PATHS_OUT)/paths.tsv --period $(PATHS_PERIOD) --draw $(PATHS_OUT)/worst.tsv \
+		| tee $(PATHS_OUT)/classes.txt

@@ -8,6 +8,7 @@ class's count below the table's own bound.
 """
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -48,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("paths")
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--draw", help="file for the worst path of each class, with the cells it passes")
     args = parser.parse_args()
 
     with open(args.paths) as handle:
@@ -97,6 +99,21 @@ def main():
             continue
         parts = budget(classes[name]["worst"], args.period)
         print(f"{name:20} " + " ".join(f"{value:{width}.3f}" for value, width in zip(parts, (9, 6, 6, 6, 6, 6, 6))))
+
+    if args.draw:
+        traces = {}
+        with open(os.path.splitext(args.paths)[0] + "_cells.tsv") as handle:
+            for line in handle:
+                words = line.rstrip("\n").split("\t")
+                traces[words[0]] = words[1:]
+        with open(args.draw, "w") as handle:
+            for name, _ in CLASSES:
+                if name not in classes:
+                    continue
+                worst = classes[name]["worst"]
+                if worst["end"] not in traces:
+                    sys.exit(f"FAIL no cells traced for {worst['end']}")
+                handle.write("\t".join([name, worst["slack"], worst["end"]] + traces[worst["end"]]) + "\n")
 
 
 def budget(row, period):

@@ -40,6 +40,8 @@ proc place_of {pin} {
 set bound $::env(PATHS_SLACK)
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound]
 set out [open $::env(PATHS_REPORT) w]
+# the instances that each path passes, start to end, for the picture
+set trace [open [file rootname $::env(PATHS_REPORT)]_cells.tsv w]
 puts $out [join {end start slack depth cell_ns wire_ns launch_ns distance_um length_um launch_clock_ns capture_clock_ns end_ns} \t]
 # late or early clock arrival at the clock pin of the instance of a pin; 0 for a port
 proc clock_arrival {pin side} {
@@ -76,8 +78,13 @@ foreach path $paths {
     set length 0.0
     set previous ""
     set launch ""
+    set cells {}
     foreach point $points {
         set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+            set cell [get_full_name [get_property $pin instance]]
+            if {[lindex $cells end] ne $cell} { lappend cells $cell }
+        }
         set arrival [get_property $point arrival]
         if {$previous ne ""} {
             lassign $previous before time
@@ -107,6 +114,8 @@ foreach path $paths {
         [format %.4f [get_property $path slack]] $depth [format %.4f $cell_ns] [format %.4f $wire_ns] \
         [format %.4f $launch] [format %.1f [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] [format %.1f $length] \
         [format %.4f [clock_arrival $start late]] [format %.4f [clock_arrival $end early]] [format %.4f $end_arrival]] \t]
+    puts $trace [join [concat [list [get_full_name $end]] $cells] \t]
 }
 close $out
+close $trace
 puts "timing_paths: [llength $paths] end points below $bound ns"

@@ -44,6 +44,7 @@ MACRO_FRAME = 0x303030
 GRID_COLOR = 0xdcdcdc
 CORE_FRAME = 0xa0a0a0
 UNTRACED = 0xff00ff
+PATH_COLORS = (0xe6194b, 0x000075, 0x3cb44b, 0xf58231, 0x911eb4, 0x008080, 0x9a6324)
 
 
 def read_lefs(paths):
@@ -270,7 +271,7 @@ def draw_macros(canvas, design, masters, classes, text_size):
     return label_layer
 
 
-def draw(design, masters, classes, path, width, legend, grid, caption):
+def draw(design, masters, classes, path, width, legend, grid, caption, paths=()):
     canvas = Canvas()
     x0, y0, x1, y1 = design["die"]
     die_width = x1 - x0
@@ -318,6 +319,23 @@ def draw(design, masters, classes, path, width, legend, grid, caption):
 
     label_layer = draw_macros(canvas, design, masters, classes, text_size)
 
+    # worst paths, a line through the centres of the cells that each one passes
+    for index, (label, slack, cells) in enumerate(paths):
+        color = PATH_COLORS[index % len(PATH_COLORS)]
+        centres = []
+        for cell in cells:
+            if cell not in design["components"]:
+                raise Failure(f"path cell {cell} is not in the DEF")
+            cx0, cy0, cx1, cy1 = outline(design["components"][cell], masters)
+            centres.append(((cx0 + cx1) / 2, (cy0 + cy1) / 2))
+        path_layer = canvas.layer(color, width=3)
+        canvas.path(path_layer, centres, die_width / width * 2.5)
+        mark = canvas.layer(color)
+        ex, ey = centres[-1]
+        canvas.box(mark, ex - GATE_MARK, ey - GATE_MARK, ex + GATE_MARK, ey + GATE_MARK)
+        palette.append((f"{label} ({float(slack):+.3f} ns)", color))
+        counts[palette[-1][0]] = len(cells)
+
     die_layer = canvas.layer(0xffffff, 0x000000, hollow=True, width=2)
     canvas.box(die_layer, x0, y0, x1, y1)
 
@@ -353,6 +371,7 @@ def main():
     parser.add_argument("--grid", action="store_true", help="draw the Metal5 and TopMetal1 power straps")
     parser.add_argument("--buffers-by-unit", action="store_true", help="colour repair buffers by the unit they serve")
     parser.add_argument("--gates", action="store_true", help="mark the clock gates")
+    parser.add_argument("--paths", help="worst paths to draw, one a line: class, slack, end point, cells")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -360,7 +379,17 @@ def main():
     classes = classify(design, masters, args.buffers_by_unit, args.gates)
     cells = sum(1 for label in classes.values() if label != "macro")
     caption = [f"{os.path.basename(args.def_file)}, {cells:,} cells", "drawn by scripts/unit_picture.py"]
-    counts, height = draw(design, masters, classes, args.out, args.width, args.legend, args.grid, caption)
+    paths = []
+    if args.paths:
+        for line in open(args.paths):
+            words = line.rstrip("\n").split("\t")
+            if len(words) < 4:
+                raise Failure(f"{args.paths}: a path line needs a class, a slack, an end point and cells")
+            paths.append((words[0], words[1], words[3:]))
+        if not paths:
+            raise Failure(f"{args.paths} names no path")
+        caption.insert(1, f"worst path of each class from {os.path.basename(args.paths)}")
+    counts, height = draw(design, masters, classes, args.out, args.width, args.legend, args.grid, caption, paths)
     for label, count in sorted(counts.items(), key=lambda item: -item[1]):
         print(f"{count:7d} {label}")
     print(f"{args.out}: {args.width} x {height} px, {sum(counts.values())} cells, "
