@@ -1171,7 +1171,10 @@ therefore free, guided by the macros, the pins and the data flow, and the
 zones are held by their placed density instead: the placement check fails
 any zone above 0.70. At a window of 8 the placed densities are 0.57 in the
 west strip, 0.67 in the channels, 0.57 in the east strip and 0.30 to 0.51 in
-the corners and beside the tables (run 08).
+the corners and beside the tables (run 08). Since the capture registers of all
+twelve macros were put under their pins (section Speed grades), the channels
+hold about 33,000 um² of them, and their bound is 0.76: they were placed at
+0.742 and routed without overflow (run 34).
 
 Macros are placed R0 or MX only, so that their Metal4 supply pins stay
 vertical and the Metal5 straps of the macro grid cross them.

@@ -25,6 +25,13 @@ failed there. The bad inputs were copies in the build folder, never committed.
        density, on the CI's placed design
      - ``FAIL utilization: 0.498 ... allowed 0.3 to 0.4`` and ``FAIL zone
        west: density 0.569 ... limit 0.55``, exit 1
+   * - placement check, the channels' own bound
+     - the CI's placed design of release 3.0 before the bound existed, a
+       settings copy with the channels' bound at 0.74, and one naming a zone
+       ``channel`` that does not exist
+     - ``FAIL zone channels: density 0.742 ... limit 0.7``, ``FAIL zone
+       channels: density 0.742 ... limit 0.74``, and ``could not run:
+       zone_density_own names no zone channel``
    * - clock tree (``scripts/check_clock_tree.tcl``)
      - a delay cell put in front of one ingress register's clock pin
      - ``insertion delay 3.116 ns over 3.00 ns`` and ``skew 0.792 ns over

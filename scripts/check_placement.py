@@ -228,7 +228,12 @@ def main():
         "tab_w": min(b[0] for b in table_boxes), "tab_e": max(b[2] for b in table_boxes),
     }
     zones = tcl_words(settings["zones"])
-    zone_limit = float(settings["zone_density_max"])
+    zone_limits = dict.fromkeys(zones[0::2], float(settings["zone_density_max"]))
+    overrides = tcl_words(settings.get("zone_density_own", ""))
+    for zone, limit in zip(overrides[0::2], overrides[1::2]):
+        if zone not in zone_limits:
+            raise Failure(f"zone_density_own names no zone {zone}")
+        zone_limits[zone] = float(limit)
     centres = {n: ((box(n)[0] + box(n)[2]) / 2, (box(n)[1] + box(n)[3]) / 2) for n in cells}
     for zone, corners in zip(zones[0::2], zones[1::2]):
         x0, y0, x1, y1 = (edges[e] for e in tcl_words(corners))
@@ -236,8 +241,8 @@ def main():
         zone_free = sum(overlap(rect, r) for r in row_boxes)
         zone_used = sum(area[n] for n, (x, y) in centres.items() if x0 <= x < x1 and y0 <= y < y1)
         density = zone_used / zone_free if zone_free else 0.0
-        report(f"zone {zone}", zone_free > 0 and density <= zone_limit,
-               f"density {density:.3f} ({zone_used:.0f} of {zone_free:.0f} um2, limit {zone_limit})")
+        report(f"zone {zone}", zone_free > 0 and density <= zone_limits[zone],
+               f"density {density:.3f} ({zone_used:.0f} of {zone_free:.0f} um2, limit {zone_limits[zone]})")
 
     # pins: sides and order
     pins = design["pins"]

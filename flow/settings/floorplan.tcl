@@ -47,4 +47,8 @@ set zones {
 # limits held at placement
 set utilization_range {0.44 0.52}
 set zone_density_max 0.70
+# The channels hold the capture registers of all twelve macros in rows under the
+# pins, about 33,000 um2 placed there by the floorplan, and routed without overflow
+# at 0.742 (run 34), so their own bound is higher.
+set zone_density_own {channels 0.76}
 set fill_cells {sg13g2_fill_* sg13g2_decap_*}
