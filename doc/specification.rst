@@ -1317,7 +1317,9 @@ Release 1.0's RTL was frozen as it stood at commit ``303a780``. Release 2.0's
 RTL is that of commit ``7e383cb``, changed only for the clock gating of section
 Clock gating and the fixes that its layout and review asked for, each named in
 its commit message, and proved equal to release 1.0's register by register.
-A change to the RTL needs a reason from a report, a review or a failing test,
-named in its commit message. The outline that the 47% rule produced in release
+Release 3.0 adds the 7.50 ns grade without an RTL change (section Speed
+grades), so its RTL is release 2.0's, file for file. A change to the RTL needs
+a reason from a report, a review or a failing test, named in its commit
+message. The outline that the 47% rule produced in release
 1.0 stays frozen: a die of 1622.40 x 2273.04 um (3,687,780 um²), with the core
 10.08 um inside it on every side.

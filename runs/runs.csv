@@ -30,3 +30,6 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 29-mutant-proofs-2,ADMIT_WINDOW 8,survivor proofs on the gated RTL (release 2.0; earlier and final draw),,,,,,,,,"final draw: sign-off mutants 28 of 30 and 15 of 20 with 1 and 94 proved equivalent by the check; survivors 4 95 102 104 110 proved for every input sequence in 22 to 37 s; 29 equal in the first 95 cycles (1820 s) without an inductive proof; 107 proved in functional mode only and a miss (queue macro 4 written in test mode in cycle 46); controls 21 4x 29x 101x 107t 110x unequal in cycles 14 to 60. Earlier draw: 1 4 94 95 102 104 proved in 46 to 93 s"
 28-gated-layout,ADMIT_WINDOW 8,sign-off of c05ce29; power of 9208278,1.016,0.000,0.083,,0,1214300,0.458,,SIGNOFF FAIL on record only (30 passed) after the restitch and tag array fixes; 82.47 mW; operand isolation 78.66 mW; change 1 from -1.65 to +0.92 ns
 30-release-2,ADMIT_WINDOW 8,sign-off and release (A and both stepping B),0.616,0.000,0.082,2,0,1229089,0.463,55687,SIGNOFF PASS for copynet and both stepping B configurations (29 each) from a clean clone of 7e383cb with an empty home; --release PASS on all three (30 each); 78.53 mW; stepping B setup 0.598 and 0.611 ns; own checks and layer comparisons pass; extra DRC rules 0 markers on stepping A and both stepping B layouts; 50 min
+32-views,ADMIT_WINDOW 8,hand-off views of release 2.0's three layouts,,,,,,,,,clock mux select arc cut before the model is written: largest model-to-block difference 40.2 to 7.2 ps (slow) 25.0 to 2.3 (typ) 15.2 to 1.5 (fast); mode constraints written and checked at 7.50 and 8.51 ns; VIEWS PASS on all three
+33-correlation,ADMIT_WINDOW 8,routed stages again on layout A1 of run 34 and readings of release 2.0,-0.024,-0.074,0.099,0,0,,,55693,repair and final report within +0.014 ns of sign-off over the worst 500 end points (before up to +0.463); causes: nominal capacitance in the repair (+0.537 ns on release 2.0's worst path) and via resistance 2 against 20 ohm (+0.060) and the extraction engine (-0.257); routed setup margin 0.7 to 0.02 ns
+34-speed-grade,ADMIT_WINDOW 8,sign-off timing at 7.50 ns of release 2.0 and of layouts A1 to A12,0.124,0.000,0.094,0,0,1228900,0.464,55970,release 2.0 at 7.50 ns -0.394 (17 end points); repair at 7.50 ns alone -0.024 (table reads only); capture registers under the pins and table macros clocked 0.15 to 0.28 ns ahead closed it (+0.124 ns); stepping B at 7.50 ns +0.124 with change 1's worst path at 1.388 ns; 89.03 mW at 7.50 ns
