@@ -463,7 +463,7 @@ DR-47. Runs 33 to 35 hold the figures.
        grades, so a missed reserve fails the release run. On the 7.50 ns
        layout the change took 1.82 ns on ``out_active[15]`` (3.226 to
        1.408 ns), and its worst path keeps 1.388 ns, so 2.6 ns stands.
-     - Stepping B timing at 7.50 ns (run 34, layout A5) and the release run.
+     - Stepping B timing at 7.50 ns (run 34, layout A5) and the release run (run 35).
    * - DR-42
      - minor
      - The port path was planned as a flip-flop and at most a buffer, which
@@ -495,7 +495,7 @@ DR-47. Runs 33 to 35 hold the figures.
        at the far end of the 120 um reach on a diagonal.
      - None needed on this layout: the change cost 0.155 ns on the discard
        bit (3.398 to 3.243 ns), and the flag path keeps 2.835 ns.
-     - Stepping B timing at 7.50 ns (run 34) and the release run.
+     - Stepping B timing at 7.50 ns (run 34) and the release run (run 35).
    * - DR-46
      - minor
      - The plan's text could be read as the lead adding to the macro inputs'

@@ -123,7 +123,8 @@ starts a layout or ECO run. None of the views is kept in the repository.
        ``VDD`` and ``VSS`` pins
    * - netlist
      - ``copynet.v``
-     - the routed netlist without fill cells (66,516 cells in stepping A)
+     - the routed netlist without fill cells (55,970 standard cells and the 12
+       macros in release 3.0's stepping A)
    * - netlist with supplies
      - ``copynet_pg.v``
      - the same with the ``VDD`` and ``VSS`` connections of every cell
@@ -190,16 +191,21 @@ into the model's arcs. With both clocks defined and ``test_mode`` and
      - Clock tree path, min and max (ns)
      - Minimum period (ns)
    * - slow
-     - 2.589, 2.918
-     - 7.973
+     - 2.247, 2.606
+     - 7.376
    * - typical
-     - 1.640, 1.852
-     - 4.705
+     - 1.402, 1.624
+     - 4.511
    * - fast
-     - 1.107, 1.243
-     - 3.075
+     - 0.926, 1.081
+     - 2.888
 
-The figures are those of run 22 on stepping A, at zero clock slew. The setup
+The figures are those of run 35 on release 3.0's stepping A, for ``clk`` at
+zero clock slew (run 22 on release 1.0: 2.589 and 2.918 ns, 7.973 ns at the
+slow corner). The tree's earliest sinks are the table macros' clock pins,
+which lead their capture registers (the specification's section Speed
+grades), so the minimum clock tree path is theirs. The minimum period of
+7.376 ns lies under the faster grade's 7.50 ns. The setup
 and hold arcs contain the block's 5% on-chip variation. The delay arcs do not,
 so the chip must apply its own 5% cell derate to the model, as the modes below
 do. The block's bound on ``rst_n`` is a maximum delay of one period from the
@@ -235,9 +241,10 @@ late and early clock-to-output, against both clocks.
 The check passes when every port check is found on both sides and each model
 slack lies between 50 ps below and 5 ps above the block's. Each written mode
 must also give the same worst and total negative slack as its source at its
-corner. Run 30 compared 2,450 port checks at each corner, with the same
-differences to 1.4 ps on stepping A and on both stepping B databases. A
-negative difference means that the model is pessimistic:
+corner. Run 35 compared 2,450 port checks at each corner on release 3.0's
+three layouts, with the same differences to 0.1 ps on stepping A and on both
+stepping B databases. A negative difference means that the model is
+pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -249,29 +256,37 @@ negative difference means that the model is pessimistic:
      - Clock-to-output, early (ps)
    * - slow
      - -0.1 to +0.1
-     - -32.3 to 0.0
-     - -40.2 to -37.2
-     - -3.7 to 0.0
+     - 0.0 to +0.1
+     - -7.3 to -4.0
+     - -3.3 to 0.0
    * - typical
      - -0.1 to +0.1
-     - -22.9 to 0.0
-     - -25.0 to -24.0
-     - -2.4 to 0.0
+     - -0.1 to 0.0
+     - -2.3 to -1.0
+     - -2.0 to 0.0
    * - fast
-     - -0.1 to +0.1
-     - -13.8 to 0.0
-     - -15.2 to -14.4
-     - -1.4 to 0.0
+     - +0.2 to +0.3
+     - 0.0 to +0.1
+     - -1.7 to -0.7
+     - -1.1 to +0.3
+
+Run 30 on release 2.0 read input hold up to 32.3 ps and the late
+clock-to-output 37.2 to 40.2 ps pessimistic at the slow corner, for the cause
+below. Each written mode gave the same worst and total negative slack as its
+source at its corner at both grades, and the models' figures do not depend on
+the grade.
 
 Release 1.0's models (run 24) lay within 7.8 ps of its block. Those of release
 2.0 counted the late clock latency about 1.3% above the block's at every
 corner, which showed as the uniform offset of input hold and late
-clock-to-output in the table above. The model writer gives ``test_mode`` a
+clock-to-output in run 30. The model writer gives ``test_mode`` a
 transition of its own and carried the slew of the clock multiplexer's select,
 which ``test_mode`` drives directly in release 2.0, into every clock arc. The
 select's arc is cut before the model is written, since ``test_mode`` is held
 still in both modes, and the largest differences fell to 7.2, 2.3 and 1.5 ps
-at the slow, typical and fast corners on release 2.0's layouts (run 32).
+at the slow, typical and fast corners on release 2.0's layouts (run 32), and
+to 7.3, 2.3 and 1.7 ps on release 3.0's (run 35). The remaining late
+clock-to-output difference, pessimistic at every output, has no found cause.
 
 In run 22 the models counted the late clock latency about 1.5% above the
 block's, and input hold and the late clock-to-output were pessimistic by up to

@@ -634,6 +634,48 @@ same spares alone and behind change 2. The decrement and ``lone`` and
      - change 1, change 2 and both equal to their patched RTL, the wrong
        pairing unequal
 
+Release 3.0
+~~~~~~~~~~~
+
+Run 35, on the final stepping A database of release 3.0, which is built to the
+7.50 ns grade. The scripts are release 2.0's, unchanged: they take the same
+spares of clusters 88 and 72 for change 1 and of the same sites for change 2,
+since the spare grid and the units' places are those of release 2.0. Slacks
+below are the flow's, at 7.50 ns, on its extraction as sign-off's (run 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - change 1 (alone and behind change 2)
+     - 21 gates, 48 nets routed (22 of them again), no antenna or router
+       violation, no wiring fault. The slowest new gate keeps 1.342 ns of
+       setup alone and 1.334 ns behind change 2 (``ncut``, ``borrow1``,
+       ``bit1``); ``full_n`` keeps over 5 ns. Count bits 0 to 4 return 2, 3,
+       2, 2 and 2 loads to their register. The least hold is 0.369 ns.
+   * - change 2
+     - 24 gates (21 A21O, 2 AND2, one relief buffer), 102 nets routed (58 of
+       them again), no antenna or router violation, no wiring fault. The flag
+       chain keeps 2.978 ns of setup, the discard gates 3.151 ns or more; the
+       least hold is 0.217 ns.
+   * - stepping B, both changes and change 2 alone, by the flow's extraction
+     - setup +0.123 ns at the slow corner and hold +0.094 ns at the fast
+       corner, against +0.124 and +0.094 ns for stepping A
+   * - ``make eco-equiv``
+     - change 1, change 2 and both equal to their patched RTL, the wrong
+       pairing unequal
+
+The room report of stepping A at 7.50 ns reads the paths from the run count
+and total 0.089 ns short of the 2.6 ns that the layout holds for change 1,
+that is 2.51 ns of room, and the slowest path through change 1's new gates
+then keeps 1.33 ns, the tapped nets' existing loads included. On layout A5 of
+run 34 the change took 1.82 ns on ``out_active[15]``, within that room. Change 2 keeps 0.511 ns of its 0.5 ns
+reserve on the flag's inputs and 1.488 ns into the discard bit. Sign-off of
+the four stepping B configurations (both changes and change 2 alone, at 7.50
+and 8.51 ns) is in run 35 and the README.
+
 The tables below are release 1.0's.
 
 Spares used

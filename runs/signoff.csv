@@ -4,52 +4,106 @@ copynet,bench_copies_per_slot,16
 copynet,bench_cycles,7302
 copynet,bench_mixed_copies_per_slot,12.67
 copynet,bench_unicast_cells_per_slot,8
-copynet,cell_area_um2,1.22909e+06
+copynet,cell_area_um2,1.2289e+06
 copynet,core_area_um2,3.60965e+06
 copynet,die_area_um2,3.68778e+06
 copynet,excepted_endpoints,4268
 copynet,exceptions,8
-copynet,hold_slack_ns,0.082402
+copynet,hold_slack_ns,0.093723
 copynet,max_delays_ns,8.51
 copynet,period_ns,8.51
-copynet,power_mw,78.5276
-copynet,setup_slack_ns,0.615953
-copynet,synth_cells,37623
-copynet,timed_endpoints,57141
-copynet,wire_length_um,4.50735e+06
+copynet,power_mw,78.5308
+copynet,setup_slack_ns,1.0395
+copynet,synth_cells,37608
+copynet,timed_endpoints,57139
+copynet,wire_length_um,4.39709e+06
 copynet-b,bench_cells_per_slot,16
 copynet-b,bench_copies_per_slot,16
 copynet-b,bench_cycles,7302
 copynet-b,bench_mixed_copies_per_slot,12.67
 copynet-b,bench_unicast_cells_per_slot,8
-copynet-b,cell_area_um2,1.22909e+06
+copynet-b,cell_area_um2,1.2289e+06
 copynet-b,core_area_um2,3.60965e+06
 copynet-b,die_area_um2,3.68778e+06
 copynet-b,excepted_endpoints,4268
 copynet-b,exceptions,8
-copynet-b,hold_slack_ns,0.082562
+copynet-b,hold_slack_ns,0.093719
 copynet-b,max_delays_ns,8.51
 copynet-b,period_ns,8.51
-copynet-b,power_mw,78.56
-copynet-b,setup_slack_ns,0.598091
-copynet-b,synth_cells,37676
-copynet-b,timed_endpoints,57141
-copynet-b,wire_length_um,4.52265e+06
+copynet-b,power_mw,78.5639
+copynet-b,setup_slack_ns,1.0401
+copynet-b,synth_cells,37698
+copynet-b,timed_endpoints,57139
+copynet-b,wire_length_um,4.41199e+06
 copynet-b-change2,bench_cells_per_slot,16
 copynet-b-change2,bench_copies_per_slot,16
 copynet-b-change2,bench_cycles,7302
 copynet-b-change2,bench_mixed_copies_per_slot,12.67
 copynet-b-change2,bench_unicast_cells_per_slot,8
-copynet-b-change2,cell_area_um2,1.22909e+06
+copynet-b-change2,cell_area_um2,1.2289e+06
 copynet-b-change2,core_area_um2,3.60965e+06
 copynet-b-change2,die_area_um2,3.68778e+06
 copynet-b-change2,excepted_endpoints,4268
 copynet-b-change2,exceptions,8
-copynet-b-change2,hold_slack_ns,0.082547
+copynet-b-change2,hold_slack_ns,0.093719
 copynet-b-change2,max_delays_ns,8.51
 copynet-b-change2,period_ns,8.51
-copynet-b-change2,power_mw,78.5592
-copynet-b-change2,setup_slack_ns,0.611184
-copynet-b-change2,synth_cells,37624
-copynet-b-change2,timed_endpoints,57141
-copynet-b-change2,wire_length_um,4.51994e+06
+copynet-b-change2,power_mw,78.5637
+copynet-b-change2,setup_slack_ns,1.04007
+copynet-b-change2,synth_cells,37687
+copynet-b-change2,timed_endpoints,57139
+copynet-b-change2,wire_length_um,4.40947e+06
+copynet-b-change2-fast,bench_cells_per_slot,16
+copynet-b-change2-fast,bench_copies_per_slot,16
+copynet-b-change2-fast,bench_cycles,7302
+copynet-b-change2-fast,bench_mixed_copies_per_slot,12.67
+copynet-b-change2-fast,bench_unicast_cells_per_slot,8
+copynet-b-change2-fast,cell_area_um2,1.2289e+06
+copynet-b-change2-fast,core_area_um2,3.60965e+06
+copynet-b-change2-fast,die_area_um2,3.68778e+06
+copynet-b-change2-fast,excepted_endpoints,4268
+copynet-b-change2-fast,exceptions,8
+copynet-b-change2-fast,hold_slack_ns,0.093719
+copynet-b-change2-fast,max_delays_ns,7.5
+copynet-b-change2-fast,period_ns,7.5
+copynet-b-change2-fast,power_mw,89.1411
+copynet-b-change2-fast,setup_slack_ns,0.122943
+copynet-b-change2-fast,synth_cells,37687
+copynet-b-change2-fast,timed_endpoints,57139
+copynet-b-change2-fast,wire_length_um,4.40947e+06
+copynet-b-fast,bench_cells_per_slot,16
+copynet-b-fast,bench_copies_per_slot,16
+copynet-b-fast,bench_cycles,7302
+copynet-b-fast,bench_mixed_copies_per_slot,12.67
+copynet-b-fast,bench_unicast_cells_per_slot,8
+copynet-b-fast,cell_area_um2,1.2289e+06
+copynet-b-fast,core_area_um2,3.60965e+06
+copynet-b-fast,die_area_um2,3.68778e+06
+copynet-b-fast,excepted_endpoints,4268
+copynet-b-fast,exceptions,8
+copynet-b-fast,hold_slack_ns,0.093719
+copynet-b-fast,max_delays_ns,7.5
+copynet-b-fast,period_ns,7.5
+copynet-b-fast,power_mw,89.1413
+copynet-b-fast,setup_slack_ns,0.122914
+copynet-b-fast,synth_cells,37698
+copynet-b-fast,timed_endpoints,57139
+copynet-b-fast,wire_length_um,4.41199e+06
+copynet-fast,bench_cells_per_slot,16
+copynet-fast,bench_copies_per_slot,16
+copynet-fast,bench_cycles,7302
+copynet-fast,bench_mixed_copies_per_slot,12.67
+copynet-fast,bench_unicast_cells_per_slot,8
+copynet-fast,cell_area_um2,1.2289e+06
+copynet-fast,core_area_um2,3.60965e+06
+copynet-fast,die_area_um2,3.68778e+06
+copynet-fast,excepted_endpoints,4268
+copynet-fast,exceptions,8
+copynet-fast,hold_slack_ns,0.093723
+copynet-fast,max_delays_ns,7.5
+copynet-fast,period_ns,7.5
+copynet-fast,power_mw,89.1039
+copynet-fast,setup_slack_ns,0.123809
+copynet-fast,synth_cells,37608
+copynet-fast,timed_endpoints,57139
+copynet-fast,wire_length_um,4.39709e+06
