@@ -31,6 +31,13 @@ Sign-off's lock check (``--only lock``) passed at commit ``0b4d258`` in the
 project's working tree for all six configurations, and ``.ci/run`` passed on
 a clean clone of the same commit with an empty home directory (5 minutes).
 
+The RTL, ``design.json``, the stepping B patches and the ECO scripts are
+release 2.0's: ``git diff 7e383cb 0b4d258`` over ``rtl``, ``design.json``,
+``eco/*.patch`` and ``flow/eco`` is empty. Sign-off's mutant check drew the
+same survivors at both grades as the final draw of run 29 (4 and 29 of all;
+95, 102, 104, 107 and 110 of the control set), whose proofs and the listed
+miss (107) are in ``model/README.rst``.
+
 Stepping A gave the 55,970 placed cells and the slacks at 7.50 ns (+0.124 ns
 setup, +0.094 ns hold) of layout A12 in run 34, which was built from the same
 flow files.
