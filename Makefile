@@ -19,7 +19,11 @@ LIBERTY := $(call kit_view,lib,sg13g2_stdcell,sg13g2_stdcell_slow_1p08V_125C.lib
 
 include tools/tools.mk
 
-SETTINGS := $(wildcard flow/settings/*.tcl) flow/load.tcl $(LAYOUT_HOOKS)
+# a derivative layout's own settings, read after flow/settings by every stage and check
+SETTINGS_OVERLAY ?=
+export SETTINGS_OVERLAY
+SETTINGS := $(wildcard flow/settings/*.tcl) $(if $(SETTINGS_OVERLAY),$(wildcard $(SETTINGS_OVERLAY)/*.tcl)) \
+	flow/load.tcl $(LAYOUT_HOOKS)
 FLOW_SDC := constraints/flow.sdc
 export FLOW_SDC
 
@@ -172,6 +176,7 @@ PLACEMENT_DEF ?= $(PLACED_DEF)
 
 check-placed:
 	python3 scripts/check_placement.py --def $(PLACEMENT_DEF) --settings flow/settings \
+		$(if $(SETTINGS_OVERLAY),--settings $(SETTINGS_OVERLAY)) \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef))
 
 # the placed netlist against the RTL, scan shift held off

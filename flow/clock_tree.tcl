@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/place.tcl
+use_settings place
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells

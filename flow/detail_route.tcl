@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/repair.tcl
+use_settings place
+use_settings repair
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells

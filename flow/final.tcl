@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/design.tcl
+use_settings place
+use_settings design
 
 open_stage {slow fast}
 

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/scan.tcl
+use_settings scan
 
 read_kit
 read_verilog $::env(NETLIST)

@@ -1,6 +1,23 @@
 set flow_dir [file dirname [file normalize [info script]]]
+
+# a settings file, then the file of the same name in the folder that SETTINGS_OVERLAY
+# names, if any: the settings in which a derivative layout differs from the base die's
+proc use_settings {name} {
+    global flow_dir
+    uplevel #0 [list source $flow_dir/settings/$name.tcl]
+    if {[info exists ::env(SETTINGS_OVERLAY)] && $::env(SETTINGS_OVERLAY) ne ""} {
+        if {![file isdirectory $::env(SETTINGS_OVERLAY)]} {
+            error "no settings folder $::env(SETTINGS_OVERLAY)"
+        }
+        set overlay [file join $::env(SETTINGS_OVERLAY) $name.tcl]
+        if {[file exists $overlay]} {
+            uplevel #0 [list source $overlay]
+        }
+    }
+}
+
 foreach settings {kit floorplan route scan clock} {
-    source $flow_dir/settings/$settings.tcl
+    use_settings $settings
 }
 
 # options and steps that only the present layout tool takes

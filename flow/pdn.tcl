@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/pdn.tcl
+use_settings pdn
 
 open_stage
 

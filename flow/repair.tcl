@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/repair.tcl
-source $flow_dir/settings/design.tcl
+use_settings place
+use_settings repair
+use_settings design
 
 open_stage {slow fast}
 set_dont_use $dont_use_cells

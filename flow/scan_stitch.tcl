@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/scan.tcl
-source $flow_dir/settings/design.tcl
+use_settings scan
+use_settings design
 
 open_stage
 set block [ord::get_db_block]

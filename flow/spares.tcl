@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/spares.tcl
-source $flow_dir/settings/design.tcl
-source $flow_dir/settings/scan.tcl
+use_settings spares
+use_settings design
+use_settings scan
 
 open_stage
 set block [ord::get_db_block]

@@ -147,7 +147,8 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="a settings folder; a later one overrides the settings it names")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
@@ -157,7 +158,9 @@ def main():
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for folder in args.settings:
+        settings.update(read_settings(folder))
     if not args.lef:
         raise Failure("no LEF given")
     lefs = args.lef

@@ -1,5 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
-source $flow_dir/settings/place.tcl
+use_settings place
 
 set gate_limit 30
 
