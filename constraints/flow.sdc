@@ -73,6 +73,9 @@ set_max_delay [expr {$core_period - 0.26 - 2.6}] -from $reserve_registers
 # loads their nets and slows every path that already starts there: the flag gate of
 # release 1.0 added 934 um to slot_cycle[4] and took 0.2 ns from its path into a table
 # address. Layout holds all paths from the tapped registers 0.5 ns inside the clock.
-set flag_registers [get_cells {u_ingress.slot_cycle* u_running_adder.out_active* \
-    g_table*.u_table.entry?31?*}]
-set_max_delay [expr {$core_period - 0.26 - 0.5}] -from $flag_registers
+# A design with the change in its RTL (constraints/flow_s.sdc) has no such reserve.
+if {![info exists change2_in_rtl] || !$change2_in_rtl} {
+    set flag_registers [get_cells {u_ingress.slot_cycle* u_running_adder.out_active* \
+        g_table*.u_table.entry?31?*}]
+    set_max_delay [expr {$core_period - 0.26 - 0.5}] -from $flag_registers
+}
