@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-source $flow_dir/settings/place.tcl
+use_settings place
 
 open_stage
 set_dont_use $dont_use_cells
@@ -86,7 +86,44 @@ foreach inst [concat [insts_of_master $queue_macro] [insts_of_master $table_macr
 }
 puts "capture registers at the macro pins: [llength $held]"
 
+# Mouths of the queue channels on the edges that channel_mouths names: a partial
+# blockage beside each mouth, as wide as the setting says and as tall as the channel
+# with the same again above and below, leaves the placer that share of its area, so
+# that fewer cells lie where the channel's wires leave it. It holds during global
+# placement only.
+set mouth_blockages {}
+if {[llength $channel_mouths]} {
+    lassign $channel_mouths sides mouth_width mouth_density
+    set queue_boxes [lmap inst [insts_of_master $queue_macro] { $inst getBBox }]
+    set queue_boxes [lsort -integer -decreasing -index 0 [lmap box $queue_boxes { list [$box yMin] $box }]]
+    set column_west [tcl::mathfunc::min {*}[lmap item $queue_boxes { [lindex $item 1] xMin }]]
+    set column_east [tcl::mathfunc::max {*}[lmap item $queue_boxes { [lindex $item 1] xMax }]]
+    set reach [dbu [expr {$macro_halo + $mouth_width}]]
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set upper [lindex $queue_boxes [expr {2 * $pair}] 1]
+        set lower [lindex $queue_boxes [expr {2 * $pair + 1}] 1]
+        set channel [expr {[$upper yMin] - [$lower yMax]}]
+        set y0 [expr {[$lower yMax] - $channel}]
+        set y1 [expr {[$upper yMin] + $channel}]
+        foreach side $sides {
+            switch $side {
+                east { set x0 $column_east; set x1 [expr {$column_east + $reach}] }
+                west { set x0 [expr {$column_west - $reach}]; set x1 $column_west }
+                default { error "channel_mouths names no side $side" }
+            }
+            set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+            $blockage setMaxDensity [expr {100.0 * $mouth_density}]
+            lappend mouth_blockages $blockage
+        }
+    }
+    puts [format "channel mouths: %d partial blockages of %.0f um at %.2f" [llength $mouth_blockages] $mouth_width $mouth_density]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+foreach blockage $mouth_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 foreach register $held {
     $register setPlacementStatus PLACED

@@ -1,6 +1,10 @@
 set place_density 0.60
 set place_seed 1
 
+# partial blockages beside the queue channels' mouths during global placement, as
+# {sides width density}; none in the base die
+set channel_mouths {}
+
 # rows of capture registers along each macro's pin edge
 set capture_rows 4
 
