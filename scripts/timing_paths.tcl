@@ -2,8 +2,46 @@
 # parasitics: slack, logic depth, cell and wire delay, the distance from start to end and
 # the length of the hops between its cells
 
+# PATHS_STAGE names a layout stage's database instead, timed on the flow's own
+# estimate (PATHS_ESTIMATE): placement, clocks ideal, or the stage's global routes made
+# afresh with the flow's settings, its clock tree propagated
 set reading ""
-if {[catch {
+if {[info exists ::env(PATHS_STAGE)] && $::env(PATHS_STAGE) ne ""} {
+    if {[catch {
+        set reading flow/load.tcl
+        source flow/load.tcl
+        use_settings place
+        read_kit
+        set reading $::env(PATHS_STAGE)
+        read_db $reading
+        source $platform_dir/setRC.tcl
+        set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
+        set reading "the estimate $::env(PATHS_ESTIMATE)"
+        switch $::env(PATHS_ESTIMATE) {
+            placement {
+                estimate_parasitics -placement
+                set reading $::env(PATHS_SDC)
+                read_sdc $reading
+            }
+            global_route {
+                foreach {layer adjustment} $layer_adjustment {
+                    set_global_routing_layer_adjustment $layer $adjustment
+                }
+                global_route {*}$global_route_options
+                estimate_parasitics -global_routing
+                set reading $::env(PATHS_SDC)
+                set ::clock_tree_built 1
+                read_sdc $reading
+                set_propagated_clock [all_clocks]
+                estimate_parasitics -global_routing
+            }
+            default { error "no estimate $::env(PATHS_ESTIMATE)" }
+        }
+    } message]} {
+        puts "FAIL reading $reading: $message"
+        exit 1
+    }
+} elseif {[catch {
     foreach reading $::env(PATHS_LEFS) { read_lef $reading }
     foreach reading $::env(PATHS_LIBERTY) { read_liberty $reading }
     set reading $::env(PATHS_DEF)
