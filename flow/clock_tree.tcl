@@ -128,20 +128,24 @@ proc capture_clock_pins {macro} {
     return $pins
 }
 
-# nets of the free tree below the root, each with its driver's output pin
+# nets of the free tree below the root, each with its driver's output pin; the tree may
+# start with inverters, and only the nets with the root's polarity are taken
 proc free_tree_nets {} {
     set found {}
-    set nets [list [clock_root_net]]
+    set nets [list [list [clock_root_net] 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net inverted
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} continue
+            set parity [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend found [list [$out getNet] $out]
-                    lappend nets [$out getNet]
+                    if {!$parity} { lappend found [list [$out getNet] $out] }
+                    lappend nets [list [$out getNet] $parity]
                 }
             }
         }
