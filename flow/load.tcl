@@ -188,6 +188,35 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# Each input port but the clocks meets buffers or delay cells only, as sign-off asks. A
+# port whose net a repair gave a logic load, around its buffer, gets a buffer in front of
+# all its loads again; returns the ports so mended.
+proc restore_port_buffers {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set mended {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach load [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} { incr logic }
+        }
+        if {!$logic} continue
+        set box [$bterm getBBox]
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+            -buffer_name port_buffer -net_name port_buffer
+        lappend mended [$bterm getName]
+    }
+    return $mended
+}
+
 # numeric order of bus and generate indexes (g_bank[10] after g_bank[9])
 proc natural_key {name} {
     set key ""

@@ -15,6 +15,8 @@ report_corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $placement_hold_margin
+set mended [restore_port_buffers sg13g2_buf_1]
+puts "ports whose buffer repair went round: [llength $mended] [join $mended {, }]"
 
 # The chains were stitched by location before the tree, so most hops joined registers
 # on different leaves, whose arrivals differ, and hold repair buffered those scan
