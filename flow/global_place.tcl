@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 use_settings place
+use_settings scan
 
 open_stage
 set_dont_use $dont_use_cells
@@ -125,6 +126,68 @@ foreach blockage $mouth_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# Registers that a metal-only change rewrites are held near the registers that feed its
+# new gates, since its spare gates cannot drive a long wire: eco_neighbours names the
+# anchor registers, the reach and the registers held. The cells that drive the data
+# pins of all of them are held too: the change puts its gates between those cells and
+# the held registers, and moves the loads of the anchors' outputs in those cells onto
+# the registers themselves. After the first placement these cells are fenced into
+# a box of that reach around the anchors' centre, and an incremental placement lets
+# their logic follow; the fence is then taken away.
+proc matching_insts {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    return $found
+}
+if {[llength $eco_neighbours]} {
+    lassign $eco_neighbours anchor_pattern reach held_patterns
+    set anchors [matching_insts $anchor_pattern]
+    if {![llength $anchors]} { error "eco_neighbours: no register matches $anchor_pattern" }
+    set cx [expr {[tcl::mathop::+ {*}[lmap inst $anchors { lindex [$inst getLocation] 0 }]] / double([llength $anchors])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap inst $anchors { lindex [$inst getLocation] 1 }]] / double([llength $anchors])}]
+    set core [$block getCoreArea]
+    set x0 [expr {max([$core xMin], round($cx - [dbu $reach]))}]
+    set y0 [expr {max([$core yMin], round($cy - [dbu $reach]))}]
+    set x1 [expr {min([$core xMax], round($cx + [dbu $reach]))}]
+    set y1 [expr {min([$core yMax], round($cy + [dbu $reach]))}]
+    set region [odb::dbRegion_create $block eco_neighbours]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region eco_neighbours]
+    set eco_held [lmap pattern $held_patterns { matching_insts $pattern }]
+    if {[lsearch -exact [lmap insts $eco_held { llength $insts }] 0] >= 0} {
+        error "eco_neighbours: a pattern matches no register"
+    }
+    set drivers {}
+    foreach register [concat $anchors {*}$eco_held] {
+        set net [[$register findITerm [dict get $scan_pins data]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+    }
+    foreach insts [concat $eco_held [list $drivers]] {
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            puts [format "eco neighbour %s: %.0f um from the anchors' centre" [$inst getName] \
+                [microns [expr {abs($x - $cx) + abs($y - $cy)}]]]
+            $group addInst $inst
+        }
+    }
+    global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+    foreach inst [$group getInsts] {
+        lassign [$inst getLocation] x y
+        puts [format "eco neighbour %s placed %.0f um from the anchors' centre" [$inst getName] \
+            [microns [expr {abs($x - $cx) + abs($y - $cy)}]]]
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+
+# the capture registers were held through every placement
 foreach register $held {
     $register setPlacementStatus PLACED
 }

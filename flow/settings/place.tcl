@@ -1,6 +1,11 @@
 set place_density 0.60
 set place_seed 1
 
+# registers of a metal-only change held near those that feed its new gates, as
+# {anchor-pattern reach held-patterns}; none in the base die, whose placement left them
+# within about 480 um
+set eco_neighbours {}
+
 # partial blockages beside the queue channels' mouths during global placement, as
 # {sides width density}; none in the base die
 set channel_mouths {}
