@@ -63,9 +63,11 @@ detail-route: $(DETAIL_ROUTE)
 final: $(FINAL)
 gds: $(FINAL_GDS)
 
-# synthesis, with the functional constraints
-$(NETLIST): $(RTL) tools/synth.tcl constraints/func.sdc
-	$(call synthesize,$(FLOW)/1_synth,constraints/func.sdc)
+# synthesis, with the functional constraints unless SYNTH_SDC names others
+SYNTH_SDC ?= constraints/func.sdc
+
+$(NETLIST): $(RTL) tools/synth.tcl $(SYNTH_SDC) constraints/func.sdc
+	$(call synthesize,$(FLOW)/1_synth,$(SYNTH_SDC))
 	cp $(FLOW)/1_synth/copynet.v $@
 
 # each layout stage reads the database of the one before and saves its own
