@@ -18,14 +18,28 @@ proc read_layout {corner_names} {
     prepare_extraction
 }
 
-# a copy of an SDC without the commands named
-proc filter_sdc {source target commands} {
+# the lines of an SDC, with each SDC file that it sources by a path from the project's
+# root put in its place
+proc sdc_lines {source} {
     set input [open $source]
-    set kept {}
+    set lines {}
     foreach line [split [read -nonewline $input] \n] {
-        if {![regexp {^\s*(\S+)} $line -> command] || $command ni $commands} { lappend kept $line }
+        if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> included]} {
+            lappend lines "# $line" {*}[sdc_lines $included]
+        } else {
+            lappend lines $line
+        }
     }
     close $input
+    return $lines
+}
+
+# a copy of an SDC without the commands named
+proc filter_sdc {source target commands} {
+    set kept {}
+    foreach line [sdc_lines $source] {
+        if {![regexp {^\s*(\S+)} $line -> command] || $command ni $commands} { lappend kept $line }
+    }
     set output [open $target w]
     puts $output [join $kept \n]
     close $output
