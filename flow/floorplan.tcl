@@ -112,10 +112,24 @@ if {$die_width ne "" && $die_height ne ""} {
 }
 set sites [expr {round($core_width / $site_width)}]
 set rows [expr {round($core_height / $row_height)}]
+if {$die_at_origin} {
+    # The die is the outline as given, from the origin, so that the abstract, which
+    # starts there, is the die. Rows lie on the row grid from the origin, so the first
+    # one starts at the first grid line at least the margin inside the die, and the
+    # rows that fit below the margin at the top are laid.
+    set first_row [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+    set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-9))}]
+    set rows [expr {int(floor(($die_height - $core_margin - $first_row) / $row_height + 1e-9))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um, %d rows of %d sites" $core_width $core_height \
-    [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] $rows $sites]
+if {$die_at_origin} {
+    puts [format "core %.2f x %.2f um, die %.2f x %.2f um from the origin, %d rows of %d sites" \
+        $core_width $core_height $die_width $die_height $rows $sites]
+} else {
+    puts [format "core %.2f x %.2f um, die %.2f x %.2f um, %d rows of %d sites" $core_width $core_height \
+        [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] $rows $sites]
+}
 
 if {$stack_north - $stack_south + 2 * $macro_halo > $core_height ||
     $stack_east - $stack_west + 2 * $macro_halo > $core_width} {
@@ -123,7 +137,15 @@ if {$stack_north - $stack_south + 2 * $macro_halo > $core_height ||
         $core_width $core_height [expr {$stack_east - $stack_west}] [expr {$stack_north - $stack_south}]]
 }
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+if {$die_at_origin} {
+    initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+    if {[llength [$block getRows]] != $rows} {
+        error "expected $rows rows, found [llength [$block getRows]]"
+    }
+} else {
+    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+}
 
 # tracks
 foreach layer $track_layers {

@@ -6,6 +6,10 @@ set core_margin 10.08
 # 2252.88 um of core in 596 rows of 3338 sites. Cleared, the outline follows the netlist.
 set die_width 1622.40
 set die_height 2273.04
+# The floorplan takes the core margin from the rows' grid, so this die lies 1.26 um above
+# the origin, and the abstract from the origin is 1.26 um taller than the die. With 1 the
+# die starts at the origin (flow/derivative).
+set die_at_origin 0
 
 # spare clusters and the scan swap are counted before they exist; the 120 um
 # reach sets the spare share, measured at 3.2% (run 08)
