@@ -122,21 +122,39 @@ $(FINAL_GDS): $(FINAL) flow/merge_gds.py
 		|| { tail -20 $(@:.gds=_gds.log); exit 1; }
 	tail -1 $(@:.gds=_gds.log)
 
-# Sign-off from a clean build: every stage to GDS, the whole sign-off run at both
-# speed grades (8.51 and 7.50 ns), the placement check on the final layout's placed
-# DEF and the project's own checks on the final layout,
-# then stepping B's databases, sign-off runs at both grades, checks and layer
-# comparisons, the spare map and the hand-off views (make/release.mk).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off from a clean build of both dies. Release 3.1's die: every stage to GDS, the
+# whole sign-off run at both speed grades (8.51 and 7.50 ns), the placement check on the
+# placed DEF and the project's own checks on the final layout, then stepping B's
+# databases, sign-off runs at both grades, checks and layer comparisons, the spare map
+# and the hand-off views (make/release.mk). The compact derivative (make/derivative.mk,
+# make signoff-s) runs beside it once release 3.1's stepping A stands, since its pins
+# are frozen to that layout's. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := $(FLOW)/signoff
 SIGNOFF_CHECKS := CLOCK_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL:.odb=.v) \
 	CLOCK_SPEF_SLOW="$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null)" \
 	CLOCK_SPEF_FAST="$$(ls $(SIGNOFF_OUT)/parasitics/*fast*.spef 2>/dev/null)"
+SIGNOFF_S_LOG = $(S_BUILD)/signoff-s.log
+
+.PHONY: signoff-base signoff-shared
+
+# what both dies' runs read from build/eco and build/bbench, made before they start
+signoff-shared:
+	$(MAKE) --no-print-directory $(B_BENCH)/change2/model.log $(B_BENCH)/both/model.log \
+		$(ECO_BUILD)/both/synth/copynet.v $(ECO_BUILD)/both/equiv_reference.v $(ECO_BUILD)/change2/equiv_reference.v
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) release-1.0
 	$(MAKE) gds
+	$(MAKE) --no-print-directory signoff-shared
+	mkdir -p $(S_BUILD)
+	$(MAKE) --no-print-directory signoff-s > $(SIGNOFF_S_LOG) 2>&1 & derivative=$$!; \
+		$(MAKE) --no-print-directory signoff-base; status=$$?; \
+		wait $$derivative || status=1; \
+		echo "== the compact derivative ($(SIGNOFF_S_LOG))"; grep -E '^(== |FAIL|SIGNOFF)' $(SIGNOFF_S_LOG); \
+		exit $$status
+
+signoff-base:
 	signoff run signoff/copynet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(FLOW)/signoff.log; \
 		signoff run signoff/copynet_fast.toml --out $(SIGNOFF_OUT)-fast $(SIGNOFF_ARGS) > $(FLOW)/signoff-fast.log 2>&1 \
@@ -198,10 +216,10 @@ check-model:
 function-checks:
 	signoff run signoff/copynet.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-function
 
-ci: check-model function-checks function-checks-b layout-ci equiv early
+ci: check-model function-checks function-checks-b layout-ci equiv early ci-s
 
 clean-flow:
-	rm -rf $(FLOW) $(ECO_BUILD) $(VIEWS_BUILD) $(B_BENCH)
+	rm -rf $(FLOW) $(ECO_BUILD) $(VIEWS_BUILD) $(B_BENCH) $(S_BUILD)
 
 # checks of the targets that sign-off does not measure: clock tree, spare cells,
 # scan shift and four-state simulation, by default on the flow's newest outputs
