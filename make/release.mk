@@ -40,3 +40,18 @@ $(addprefix checks-b-,$(B_STEPPINGS)): checks-b-%: $(ECO_BUILD)/%/flow/final.odb
 $(addprefix compare-layers-b-,$(B_STEPPINGS)): compare-layers-b-%: $(ECO_BUILD)/%/flow/final.gds $(FINAL_GDS)
 	$(MAKE) --no-print-directory compare-layers LAYERS_A=$(FINAL_GDS) LAYERS_B=$(ECO_BUILD)/$*/flow/final.gds \
 		LAYERS_REPORT=$(ECO_BUILD)/$*/layers.txt
+
+# The release bars on all ten levels after make signoff SIGNOFF_ARGS=--record, faults
+# planted, RELEASE_JOBS runs side by side, each into its own folder; a summary line each
+RELEASE_CONFIGS := copynet copynet_fast copynet_b copynet_b_fast copynet_b_change2 copynet_b_change2_fast \
+	copynet_s copynet_s_fast copynet_s_b copynet_s_b_fast
+RELEASE_JOBS ?= 5
+RELEASE_OUT ?= build/release-runs
+
+.PHONY: signoff-release
+signoff-release:
+	mkdir -p $(RELEASE_OUT)
+	printf '%s\n' $(RELEASE_CONFIGS) | xargs -P $(RELEASE_JOBS) -I CONFIG sh -c \
+		'signoff run signoff/CONFIG.toml --release --out $(RELEASE_OUT)/CONFIG > $(RELEASE_OUT)/CONFIG.log 2>&1; \
+		echo "CONFIG exit $$?: $$(tail -1 $(RELEASE_OUT)/CONFIG.log)"' | tee $(RELEASE_OUT)/summary.txt
+	! grep -v ' exit 0: SIGNOFF PASS' $(RELEASE_OUT)/summary.txt
