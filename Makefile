@@ -46,7 +46,7 @@ FINAL_GDS := $(FINAL:.odb=.gds)
 
 .PHONY: synth floorplan scan-swap pdn global-place spares scan-stitch detail-place \
 	clock-tree repair global-route detail-route final gds signoff signoff-timing \
-	timing layout-ci check-placement check-placed equiv early check-model function-checks ci clean-flow
+	timing layout-ci check-placement check-placed equiv early check-model function-checks ci clean-flow room-placed
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -177,6 +177,11 @@ timing: $(DETAIL_PLACE)
 	STAGE_IN=$< REPORT_SDC=constraints/func.sdc \
 		$(call layout,flow/report_timing.tcl,$(FLOW)/8_timing.log)
 	grep -E '^(worst slack|tns)' $(FLOW)/8_timing.log
+
+# room for the stepping B changes on the placed design, as the final stage reports it
+room-placed: $(DETAIL_PLACE)
+	STAGE_IN=$< $(call layout,scripts/room_report.tcl,$(FLOW)/8_room.log)
+	grep '^room' $(FLOW)/8_room.log
 
 # the CI layout: constraints complete in every mode, macros legal, supplies joined,
 # and the floorplan and scan targets held

@@ -20,7 +20,7 @@ S_MAKE = $(MAKE) --no-print-directory FLOW=$(S_FLOW) SETTINGS_OVERLAY=$(S_OVERLA
 S_TARGETS := synth floorplan scan-swap pdn global-place spares scan-stitch detail-place clock-tree \
 	repair global-route detail-route final gds timing layout-ci check-placement check-placed equiv \
 	checks check-clock check-spares scan-sim xsim xsim-rtl xsim-netlist signoff-timing timing-paths \
-	timing-placed timing-global-route correlation
+	timing-placed timing-global-route correlation room-placed
 
 .PHONY: $(addprefix s-,$(S_TARGETS))
 
@@ -152,3 +152,9 @@ ci-s: function-checks-s s-layout-ci s-equiv s-early
 s-scan-def-a s-check-scan-def-a: s-%: $(S_SOURCE)/design.json
 	$(S_MAKE) ECO_BUILD=$(S_BUILD)/eco VIEWS_BUILD=$(S_VIEWS) \
 		$(if $(filter scan-def-a,$*),$(S_VIEWS)/a/copynet_scan.def,check-scan-def-a)
+
+# the derivative's cells by unit on its routed layout, with the worst path of each class
+.PHONY: s-picture-units
+s-picture-units:
+	python3 scripts/unit_picture.py --def $(S_FLOW)/final.def $(PICTURE_LEFS) --width 1100 --legend --gates \
+		$(if $(wildcard $(S_FLOW)/paths/worst.tsv),--paths $(S_FLOW)/paths/worst.tsv) --out doc/placement_s.png
