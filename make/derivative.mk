@@ -131,15 +131,15 @@ s-signoff-b: $(S_B)/flow/final.gds $(ECO_BUILD)/both/synth/copynet.v $(B_BENCH)/
 		signoff run signoff/copynet_s_b_fast.toml --out $(S_B)/signoff-fast $(SIGNOFF_ARGS) \
 		> $(S_B)/signoff-fast.log 2>&1 || status=1; tail -3 $(S_B)/signoff-fast.log; exit $$status
 
-# CI on the derivative: sign-off's lock check on its four levels and its design check,
-# the placed layout's checks, its equivalence with the change 2 RTL and sign-off's
-# checks before routing
+# CI on the derivative: sign-off's lock and design checks on its four levels (where no
+# lock stands beside the project, as in CI, the lock check has nothing to compare), the
+# placed layout's checks, its equivalence with the change 2 RTL and sign-off's checks
+# before routing
 .PHONY: function-checks-s s-early ci-s
-function-checks-s: $(S_SOURCE)/design.json
+function-checks-s: $(S_SOURCE)/design.json $(S_B_SOURCE)/design.json
 	for config in copynet_s copynet_s_fast copynet_s_b copynet_s_b_fast; do \
-		signoff run signoff/$$config.toml --only lock --out $(S_BUILD)/signoff-lock-$$config || exit 1; \
+		signoff run signoff/$$config.toml --only lock,design --out $(S_BUILD)/signoff-function-$$config || exit 1; \
 	done
-	signoff run signoff/copynet_s.toml --only design --out $(S_BUILD)/signoff-design
 
 s-early: s-detail-place
 	signoff run signoff/copynet_s.toml --early $(S_FLOW)/8_detail_place.def --out $(S_BUILD)/signoff-early
