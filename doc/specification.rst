@@ -1257,6 +1257,158 @@ the edges of the queue column and the tables, are covered greedily from free
 places every 20 um, and a cluster whose cells are all within reach of others is
 dropped. Coverage and share are measured on the routed design for every type.
 
+Derivative outline
+==================
+
+A compact derivative of the chip gives the copy network a die of at most
+3,150,000 um², a rectangle of 1:1.4, taller than wide, with the same pin edges
+and pin order. The derivative is a full-mask design: the approved change 2
+(invalid entry discard) is in its RTL, and change 1 (output 15 reserved) stays
+a metal-only change on spare cells, the derivative's stepping B. The outline
+is the derivative chip's allocation, set by its die goal. The 47% rule of
+section Outline sizes the base die, which releases 1.0 to 3.1 keep; the
+derivative's utilization follows from its outline and is recorded here, not
+aimed at. The zone bounds of section Placement stand: 0.70, and 0.76 in the
+channels. The figures below come from runs 40 and 41.
+
+Standard-cell area
+------------------
+
+The derivative's first synthesis is release 3.1's RTL with change 2, with the
+layout reserve of change 1 given to synthesis as well (below). Its cells take
+857,084 um², the scan twins 183,806 um² more, and spares are planned at 2%
+(20,818 um²), since the smaller core needs fewer clusters for the 120 um
+reach: A_std is 1,061,708 um², against release 3.1's 1,074,376 um² (856,248 um²
+of cells and spares at 3.3%).
+
+Die and rows
+------------
+
+At 1:1.4 the goal gives W = √(3,150,000 / 1.4) = 1500.00 um and H = 2100.00
+um. The die is 1500.00 x 2099.16 um (3,148,740 um²), from the origin, so that
+the abstract, which the hand-off writes from the origin, is the die too. The
+rows lie on the rows' 3.78 um grid from the origin: the first at 11.34 um, the
+first grid line at least the 10.08 um margin inside the die, and 549 rows of
+3083 sites fit below the margin at the top, a core of 1479.84 x 2075.22 um.
+With the die placed 1.26 um above the origin, as the base die is, 550 rows fit,
+but the abstract measured 1500.00 x 2100.42 um, 3,150,630 um², over the goal
+(run 41, floorplan F9).
+
+The queue column with its tables and table channels does not shrink: 833.28 x
+1812.92 um, 1822.92 um tall with the halos, which leaves 252.30 um of the core's
+height beyond it (439.96 um in release 3.1). The strips west and east of the
+column are 347.68 um wide, 61.20 um less than in release 3.1.
+
+By the definition of section Outline, the utilization is A_std over the core
+less the macros and halos: 1,061,708 / (3,070,994 - 1,162,104) = 55.6%. Once
+placed, with the tree, repair and tie cells, the cells fill 59.3% of the rows
+(1,134,771 of 1,914,880 um², run 41), against 46.4% in release 3.1.
+
+Zones
+-----
+
+Release 3.1's placed layout (routed DEF SHA-256 ``61eaee5f...``, run 40) holds
+its zones at the densities below. The derivative's free rows per zone come
+from its floorplan, the fourth column gives the density that each zone
+would reach if it kept release 3.1's cells, and the last the derivative's
+placement (run 41, floorplan F10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Release 3.1 placed (um² of cells / free rows)
+     - Derivative free rows (um²)
+     - Release 3.1's cells in the derivative's rows
+     - Derivative placed
+   * - north-west
+     - 0.500 (99,839 / 199,761)
+     - 139,366
+     - 0.716
+     - 0.582
+   * - beside T0, T1
+     - 0.337 (77,569 / 230,259)
+     - 157,813
+     - 0.492
+     - 0.587
+   * - north-east
+     - 0.234 (41,087 / 175,749)
+     - 119,804
+     - 0.343
+     - 0.539
+   * - west strip
+     - 0.556 (285,837 / 514,207)
+     - 436,164
+     - 0.655
+     - 0.577
+   * - channels
+     - 0.742 (158,375 / 213,504)
+     - 213,504
+     - 0.742
+     - 0.746
+   * - east strip
+     - 0.567 (291,380 / 514,164)
+     - 436,730
+     - 0.667
+     - 0.567
+   * - south-west
+     - 0.410 (81,924 / 199,825)
+     - 138,107
+     - 0.593
+     - 0.592
+   * - beside T2, T3
+     - 0.169 (38,935 / 230,266)
+     - 154,670
+     - 0.252
+     - 0.561
+   * - south-east
+     - 0.356 (62,655 / 175,806)
+     - 118,722
+     - 0.528
+     - 0.584
+
+The north-west corner, which holds the tag array's upper banks, would pass its
+bound if it kept its cells. Placement stays free, as in section Placement, and
+the placer's target density holds every zone: the tag array's banks spread
+into the rows beside tables T0 and T1, which release 3.1 left at 0.337, and the
+running adder and configuration fill the north-east corner. The strips keep
+their units at 0.577 and 0.567. The channels keep the capture registers of
+all twelve macros under their pins; they set the placer's density.
+
+Band and placer density
+-----------------------
+
+The derivative's settings (``flow/derivative``), which the base die's stages
+and placement check do not read, hold:
+
+* Utilization band 0.55 to 0.63 at placement: the placed 0.59 with the
+  base die's margin of 0.04 on each side.
+* Placer density 0.60. The channels reach their bound first: the placer fills
+  their free rows to about its target, and the spares, the ties of the macro
+  pins and repair add about 0.07 after it. At 0.66 the channels were placed at
+  0.791 and at 0.62 at 0.760, 0.008 per hundredth of density, so 0.60 gives
+  about 0.745 (placed at 0.746, run 41). The placer's own utilization is
+  0.52, which leaves it 0.08 to spread.
+* The 40 um beside each east mouth of the queue channels are held to 0.85 of
+  the placer's room during global placement. The narrower east strip put the
+  cells there at 0.62 to 0.69 after repair, against 0.57 to 0.60 in release
+  3.1, and one mouth overflowed the global route by one track (floorplan F3).
+* The registers that change 1 rewrites (``run_end[0]``, ``out_active[15]``)
+  and the cells that drive the data pins of these and of the run count
+  registers are held within 60 um of the run count registers' centre during
+  global placement, since the change's spare gates cannot drive long wires
+  (floorplans F4 to F8).
+
+Change 2's 0.5 ns layout reserve and its two extra A21O spares per translator
+cluster are gone, since its logic is in the RTL. Change 1's reserve stays 2.6
+ns at 7.50 ns. The derivative's synthesis is given it too
+(``constraints/synth_s.sdc``): without it the admitted-cells count, which adds
+the run count, was built as a ripple chain that no repair could bring inside
+the reserve, and stepping B missed 7.50 ns by 0.15 to 0.38 ns in floorplans
+F6 to F8. With it the room after placement is 3.55 ns (release 3.1: 2.63 ns)
+and on the routed design 3.31 ns (release 3.1: 2.51 ns), and change 1's ECO on
+the routed derivative uses 21 gates.
+
 Stepping B
 ==========
 
