@@ -91,6 +91,14 @@ failed there. The bad inputs were copies in the build folder, never committed.
      - a copy of release 2.0's RTL with the ``gfc`` gate enabled by
        ``word[1]`` (run 31)
      - ``unproved 64`` and ``revision equivalence: FAIL``, exit 1
+   * - placement check of the derivative, its own band
+     - the derivative's placed DEF (run 41, F10) judged with the base die's
+       settings alone, without ``flow/derivative``
+     - ``FAIL utilization: 0.593 ... allowed 0.44 to 0.52``, exit 1
+   * - scan description of the derivative (``make s-check-scan-def-a``)
+     - the derivative's ``copynet_scan.def`` with the first register of chain
+       0 deleted
+     - ``scan description FAIL: 1 differences``, exit 1
 
 Faults planted by sign-off
 --------------------------
@@ -178,6 +186,45 @@ the words ``deliberate test bug``.
        check-views-b-change2``)
      - the fast corner's model slacks put in place of the slow corner's
      - ``out of bounds`` on every port group, largest difference 4.3396 ns
+   * - ``copynet_s``
+     - ``placement_queue_macro_turned``, the derivative's placement check
+       (``make s-check-placed``)
+     - the first queue macro turned R180 in the derivative's placed DEF
+     - ``FAIL macro orientation``
+   * - ``copynet_s``
+     - ``xprop_unknown_valid``, four-state simulation of the derivative's RTL
+       (``make s-xsim-rtl``)
+     - ``in_valid[15:12]`` unknown in one cycle of the workload case
+     - ``XPROP FAIL``
+   * - ``copynet_s_fast``
+     - ``clock_delay_at_ingress_register``, the derivative's clock tree
+       (``make s-check-clock``)
+     - two delay cells in front of an ingress register's clock pin in the
+       derivative's final DEF
+     - ``FAIL insertion delay``
+   * - ``copynet_s_fast``
+     - ``scan_description_short``, the derivative's scan description (``make
+       s-check-scan-def-a``)
+     - the first register of chain 0 deleted from its ``copynet_scan.def``
+     - ``scan description FAIL``
+   * - ``copynet_s_b``
+     - ``layers_cell_moved``, layer comparison of the derivative's steppings
+     - a logic cell of the derivative's stepping B GDS moved
+     - ``base layers differing: Activ.drawing ...``
+   * - ``copynet_s_b``
+     - ``eco_gate_pins_swapped``, the derivative's ECO equivalence (``make
+       s-eco-equiv``)
+     - the two inputs of change 1's gate ``borrow2_n`` swapped in its netlist
+     - ``NOT-EQUIVALENT``
+   * - ``copynet_s_b_fast``
+     - ``spares_xor2_hole``, spare coverage of the derivative's stepping B
+     - the XOR2 spares near the die's centre deleted from its DEF
+     - ``FAIL coverage xor2``
+   * - ``copynet_s_b_fast``
+     - ``scan_chain_data_tied``, scan chain trace of the derivative's stepping
+       B (``make scan-sim``)
+     - the scan data input of one register tied low in its netlist
+     - ``the chain reaches nothing``
 
 Every fault that reads a layout file has ``release = true``, so that only a
 release run plants it. The four-state fault and the test-mode fault need only
@@ -200,7 +247,10 @@ them all. Every fault was caught, and every command passed on the clean copy.
 a fresh clone of ``668c820``) then planted all twelve and passed ``faults``
 everywhere (228, 16, 260, 30, 9 and 3 s for ``copynet``, ``copynet_fast``,
 ``copynet_b``, ``copynet_b_fast``, ``copynet_b_change2`` and
-``copynet_b_change2_fast``).
+``copynet_b_change2_fast``). In release 4.0's run (run 42, a fresh clone of
+``ba9c421``) the ``--release`` run of each of the ten configurations planted
+all of its faults, the derivative's eight included, and passed ``faults``
+everywhere (122 s for ``copynet``, 7 s for ``copynet_fast``, 153 s for ``copynet_b``, 12 s for ``copynet_b_fast``, 8 s for ``copynet_b_change2``, 2 s for ``copynet_b_change2_fast``, 7 s for ``copynet_s``, 9 s for ``copynet_s_fast``, 130 s for ``copynet_s_b``, 14 s for ``copynet_s_b_fast``).
 
 Checks that stay hand runs
 --------------------------

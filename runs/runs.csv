@@ -40,3 +40,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 39-release-3-1,ADMIT_WINDOW 8,release 3.1 of A and both stepping B at 8.51 and 7.50 ns from a fresh clone of 668c820 with an empty home,0.124,0.000,0.094,0,0,1228902,0.464,55970,"SIGNOFF PASS on all six with make signoff --record; --release PASS on all six (31 each, faults 12 of 12); own checks, layers, views and scan descriptions PASS; routed DEF SHA-256 and all 34 GDS layers equal to release 3.0 rebuilt from 0b4d258; runs/signoff.csv unchanged"
 40-derivative-outline,ADMIT_WINDOW 8 with change 2,release 3.1's placement measured; the derivative's first synthesis and floorplan,,,,,,1061708,0.556,,"release 3.1 rebuilt with the same routed DEF (61eaee5f...); its zones 0.169 to 0.742; derivative plan 1061708 um2 in a die of 1500.00 x 2099.16 um, 55.6% by the specification's definition"
 41-derivative-floorplans,ADMIT_WINDOW 8 with change 2,floorplans F1 to F10 of the derivative to routing and stepping B,0.153,0.000,0.081,0,0,1219484,0.593,55127,"F1, F2 channels over 0.76; F3 one track of overflow; F4 to F8 stepping B missed 7.50 ns (change 1's room short); F9 electrical and abstract size; F10 go: zones within bounds, no overflow, classes +0.895 ns placed, table reads +0.107 ns behind the tree; sign-off of all four derivative levels 30 passed, record aside"
+42-release-4-0,ADMIT_WINDOW 8; the derivative with change 2,release 4.0: both dies' ten levels from a fresh clone of ba9c421 with an empty home,0.140,0.000,0.081,0,0,1219484,0.593,55127,"make signoff --record: every whole run passed but three ended by the out-of-memory killer (two run again and passed); --release SIGNOFF PASS on all ten (31 each, every fault planted and caught); release 3.1's routed DEFs byte for byte and its GDS layers (34) equal to a rebuild from 668c820; derivative figures in the README"
