@@ -266,3 +266,8 @@ needs = ["build/flow/12_detail_route.odb"]
 [[fault]]
 patch = "tests/faults/queue_macro_test_mode.patch"
 fails = "bench"
+
+# the specification's power limit at 117.5 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 82.45

@@ -276,3 +276,8 @@ says = "NOT-EQUIVALENT"
 release = true
 needs = ["build/eco/both/flow/final.v", "build/flow/1_synth/stages/adders.v", "build/flow/1_synth/stages/cells.v",
     "build/flow/1_synth/stages/clean.v"]
+
+# the specification's power limit at 117.5 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 82.45

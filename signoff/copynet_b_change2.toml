@@ -266,3 +266,8 @@ command = "make scan-sim SCAN_NETLIST=build/eco/change2/flow/final.v CHECKS=buil
 says = "SCAN FAIL"
 release = true
 needs = ["build/eco/change2/flow/final.v"]
+
+# the specification's power limit at 117.5 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 82.45

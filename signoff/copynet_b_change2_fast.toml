@@ -269,3 +269,8 @@ build = "cp build/views/b_change2/work/model_fast_1p32V_m40C.txt build/views/b_c
 command = "make check-views-b-change2"
 says = "out of bounds"
 release = true
+
+# the specification's power limit at 133.3 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 93.55

@@ -276,3 +276,8 @@ command = "make scan-sim SCAN_NETLIST=build/eco/both/flow/final.v CHECKS=build/e
 says = "the chain reaches nothing"
 release = true
 needs = ["build/eco/both/flow/final.v"]
+
+# the specification's power limit at 133.3 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 93.55

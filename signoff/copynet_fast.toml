@@ -268,3 +268,8 @@ command = "make check-scan-def-a"
 says = "scan description FAIL"
 release = true
 needs = ["build/flow/final.v", "build/flow/final.def"]
+
+# the specification's power limit at 133.3 MHz, judged on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 93.55
