@@ -8,7 +8,8 @@ set place_density 0.60
 # channel 2 left one Metal4 track of global route overflow (run 41, floorplan F3). The
 # placer fills a partial blockage to its share times the target density (a share of
 # 0.50 gave 0.25 to 0.31), so a share of 0.85 holds the 40 um beside each east mouth to
-# about 0.51 in global placement, and repair brings them to release 3.1's.
+# about 0.51 in global placement. Repair then takes them to 0.58 to 0.63, a little above
+# release 3.1's 0.57 to 0.60, without overflow (run 41, floorplan F4).
 set channel_mouths {east 40.0 0.85}
 
 
