@@ -7,7 +7,7 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 set block [ord::get_db_block]
 
 # one balanced tree from the clock ports through the clock mux, gated branches included
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -167,6 +167,37 @@ proc table_lead {macro captures} {
         - [clock_latency [get_pins [$macro getName]/$macro_clock_pin] slow]}
 }
 
+# A macro's wire loads the net that it hangs on, and a try that makes a sink below that
+# net, through clock gates too, later than the latest sink of the tree would widen the
+# skew; it is taken back.
+proc latest_below {net} {
+    global scan_pins
+    set latest 0.0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)|gcp} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq [dict get $scan_pins clock]} {
+                set latest [expr {max($latest, [clock_latency [get_pins [$inst getName]/[dict get $scan_pins clock]] slow])}]
+            }
+        }
+    }
+    return $latest
+}
+set tree_latest [dict get [measure_clock_tree slow $port_register_ports] last]
+
+# worst setup slack of the macro's reads into its capture registers
+proc table_read_slack {macro} {
+    set paths [find_timing_paths -from [get_cells [$macro getName]] -path_delay max -corner slow -group_path_count 1]
+    get_property [lindex $paths 0] slack
+}
+
 set tree_nets {}
 set removed {}
 foreach item [free_tree_nets] {
@@ -187,12 +218,14 @@ foreach macro [insts_of_master $table_macro] {
         set lead [expr {$capture_mean - $arrival}]
         # the macro's own wire takes up to about 0.3 ns of the lead
         if {$lead < $table_clock_lead || $lead > $table_clock_lead_max + 0.3} continue
+        # the macro's pin must not take the net past the kit's fanout limit
+        if {[llength [$net getITerms]] - 1 >= $clock_fanout_limit} continue
         set distance [tcl::mathfunc::min {*}[lmap place $places { expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)} }]]
         lappend candidates [list $distance $net]
     }
     set old [$clock_iterm getNet]
     set taken ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$table_clock_tries - 1}]] {
         lassign $candidate distance net
         global_route -start_incremental
         $clock_iterm disconnect
@@ -200,8 +233,13 @@ foreach macro [insts_of_master $table_macro] {
         global_route -end_incremental
         estimate_parasitics -global_routing
         set lead [table_lead $macro $captures]
-        puts [format "  try %s %.1f um away: lead %.3f ns" [$net getName] $distance $lead]
-        if {$lead >= $table_clock_lead && $lead <= $table_clock_lead_max} {
+        set latest [latest_below $net]
+        set spread [expr {$tree_latest - [clock_latency [get_pins [$macro getName]/$macro_clock_pin] slow]}]
+        set reads [expr {$table_read_setup eq "" ? "" : [table_read_slack $macro]}]
+        puts [format "  try %s %.1f um away: lead %.3f ns, its latest sink %.3f ns, skew to the macro %.3f ns, reads %s" \
+            [$net getName] $distance $lead $latest $spread $reads]
+        if {$lead >= $table_clock_lead && $lead <= $table_clock_lead_max && $latest <= $tree_latest
+            && $spread <= $skew_limit - $clock_routing_skew && ($reads eq "" || $reads >= $table_read_setup)} {
             set taken $candidate
             break
         }
@@ -237,7 +275,7 @@ foreach corner {slow fast} {
 }
 set slow [dict get $tree slow]
 if {abs([dict get $slow mean] - $insertion_target) > $insertion_tolerance ||
-    [dict get $slow last] > $insertion_limit || [dict get $slow skew] > $skew_limit} {
+    [dict get $slow last] > $insertion_limit || [dict get $slow skew] > $skew_limit - $clock_routing_skew} {
     error "the clock tree misses its insertion delay or skew at the slow corner"
 }
 
