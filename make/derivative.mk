@@ -14,13 +14,15 @@ S_SOURCE := $(ECO_BUILD)/change2/source
 S_OVERLAY := flow/derivative
 S_SDC := constraints/flow_s.sdc
 S_SYNTH_SDC := constraints/synth_s.sdc
+# the clock tree check holds the derivative's skew bar (flow/derivative/clock.tcl)
+S_CLOCK_LIMITS := 3.0 0.419 2.5 0.25
 S_MAKE = $(MAKE) --no-print-directory FLOW=$(S_FLOW) SETTINGS_OVERLAY=$(S_OVERLAY) FLOW_SDC=$(S_SDC) SYNTH_SDC=$(S_SYNTH_SDC) \
-	RTL="$(call eco_rtl,change2)" CHECKS=$(S_FLOW)/checks
+	RTL="$(call eco_rtl,change2)" CHECKS=$(S_FLOW)/checks CLOCK_LIMITS="$(S_CLOCK_LIMITS)"
 
 S_TARGETS := synth floorplan scan-swap pdn global-place spares scan-stitch detail-place clock-tree \
 	repair global-route detail-route final gds timing layout-ci check-placement check-placed equiv \
 	checks check-clock check-spares scan-sim xsim xsim-rtl xsim-netlist signoff-timing timing-paths \
-	timing-placed timing-global-route correlation room-placed
+	timing-placed timing-global-route correlation room-placed power-split tree-power
 
 .PHONY: $(addprefix s-,$(S_TARGETS))
 
@@ -66,7 +68,7 @@ s-eco-equiv-wrong: $(ECO_BUILD)/change2/equiv_reference.v $(S_B)/flow/final.odb
 # parasitics of its own sign-off run
 s-checks-b: $(S_B)/flow/final.odb $(S_B_SOURCE)/design.json
 	$(MAKE) --no-print-directory checks CHECKS=$(S_B)/checks SETTINGS_OVERLAY=$(S_OVERLAY) \
-		CLOCK_DEF=$(S_B)/flow/final.def SPARES_DEF=$(S_B)/flow/final.def \
+		CLOCK_LIMITS="$(S_CLOCK_LIMITS)" CLOCK_DEF=$(S_B)/flow/final.def SPARES_DEF=$(S_B)/flow/final.def \
 		SCAN_NETLIST=$(S_B)/flow/final.v XSIM_NETLIST=$(ECO_BUILD)/both/synth/copynet.v \
 		RTL="$(call eco_rtl,both)" \
 		CLOCK_SPEF_SLOW="$$(ls $(S_B)/signoff/parasitics/*slow*.spef 2>/dev/null)" \
