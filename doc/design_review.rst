@@ -7,7 +7,9 @@ reviewers who had no part in it and were given only the requirements and the
 plan. They reported only faults that they could show with a failing case. The
 first review produced DR-01 to DR-15 and a second review of the revised plan
 produced DR-16 to DR-18. The fixes below are in the specification. The review
-of the revision 4.0 plan, the compact derivative, produced DR-R10 to DR-R22.
+of the revision 4.0 plan, the compact derivative, produced DR-R10 to DR-R22, and
+the review of the revision 4.1 plan, the derivative's clock tree, DR-R23 to
+DR-R27.
 
 The testbench runs (``workload``, ``unicast``, ``multicast``, ``config``,
 ``full``, ``reset``, ``strobe``, ``gating``, ``random1``, ``random2``,
@@ -593,6 +595,31 @@ DR-47. Runs 33 to 35 hold the figures.
      - The README called 3,365 tree buffers release 2.0's; it is release 3.0's, and release 2.0's is 2,875.
      - Corrected in the README at release 4.0.
      - README.
+   * - DR-R23
+     - serious
+     - The tree stage hung each table macro on a net whose lead lay within 0.15 to 0.28 ns and held skew only to 0.6 ns, so a tree that misses the 0.419 ns skew bar passed every check until sign-off.
+     - The derivative's settings hold skew over every sink to 0.419 ns in the clock tree check and to 0.384 ns at the tree stage (0.035 ns kept for routing), a macro's try is taken back when it widens the skew or makes a sink below its net later than the tree's latest, and the lead window is 0.11 to 0.20 ns with each macro's reads timed against +0.10 ns (specification, section Clock tree).
+     - The tree stage failed a tree at 0.455 ns and found no net for a table at 0.384 ns before the rules were completed; the clock tree check failed at a bar of 0.30 ns on the taken layout; skew 0.388 ns routed on sign-off's parasitics (run 43).
+   * - DR-R24
+     - serious
+     - A saving per sink multiplied over every sink counts gated sinks at the full clock rate and overstates the saving about twice.
+     - The estimate (make tree-power) takes each clock gate's output rate from a sign-off run's activity and reports the free tree, the gated subtrees and the gates apart; the signal wire is left as placed.
+     - Specification, section Clock tree: estimate 2.15 mW (free tree 2.04, gated 0.12) against 2.26 mW measured (run 43).
+   * - DR-R25
+     - serious
+     - Power read from the slow tables understates a saving by about a fifth, since sign-off measures at the typical corner.
+     - Drive and slew from the slow tables, power from the typical ones.
+     - Specification, section Clock tree, table Leaf cells.
+   * - DR-R26
+     - minor
+     - One README table with release 4.0's column as well takes the README to about 12,000 characters.
+     - The README holds one table of four columns; release 4.0's derivative figures are in the release history.
+     - README length at the release commit.
+   * - DR-R27
+     - minor
+     - The no-go branch would have dropped the power goals.
+     - The power goals went into every sign-off configuration before the layout work.
+     - Sign-off's goal check on every level at the release run.
 
 The second review also found sound the table read with the lead, by an
 estimate of 0.5 to 0.7 ns that leaves out the common clock path which the lead

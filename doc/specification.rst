@@ -1409,6 +1409,403 @@ F6 to F8. With it the room after placement is 3.55 ns (release 3.1: 2.63 ns)
 and on the routed design 3.31 ns (release 3.1: 2.51 ns), and change 1's ECO on
 the routed derivative uses 21 gates.
 
+Clock tree
+==========
+
+The clock tree runs from the clock multiplexer through the root delay cells to
+every sink: 12,784 flip-flops and the 12 macros, 8,403 of the flip-flops below
+the 409 clock gates (section Clock gating). The free tree is the part above
+the gates and the flip-flops that hang on it directly, and each gate roots a
+gated subtree. The free tree switches at every edge, and a gated subtree only
+in the cycles that its enable opens, about one edge in four over the workload.
+
+The base die's tree (releases 2.0 to 3.1) is the tree builder's choice from a
+leaf fanout of 8 and a skew of 0.15 ns. The derivative's tree is planned
+below from the power and parasitics of sign-off's own runs at 8.51 ns: the
+typical corner (1.20 V, 25 °C), the sustained workload's switching rates and
+the typical extraction, grouped by ``make power-split`` (run 43).
+
+Power by group
+--------------
+
+Release 3.1 and release 4.0 at 8.51 ns, in mW, from sign-off's per-instance
+power of run 42:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10
+
+   * - Group
+     - 3.1 cells
+     - 3.1 internal
+     - 3.1 switching
+     - 4.0 cells
+     - 4.0 internal
+     - 4.0 switching
+   * - flip-flops
+     - 12,663
+     - 35.92
+     - 3.74
+     - 12,663
+     - 35.99
+     - 4.00
+   * - macros
+     - 12
+     - 14.11
+     - 0.03
+     - 12
+     - 14.11
+     - 0.03
+   * - free tree, with the multiplexer and delay cells
+     - 1,450
+     - 5.03
+     - 5.98
+     - 796
+     - 6.14
+     - 6.10
+   * - gated subtrees
+     - 1,916
+     - 1.58
+     - 1.72
+     - 2,201
+     - 0.62
+     - 2.32
+   * - clock gates
+     - 409
+     - 0.37
+     - 0.04
+     - 409
+     - 0.37
+     - 0.04
+   * - repair and fanout buffers
+     - 9,736
+     - 0.56
+     - 2.51
+     - 9,409
+     - 0.61
+     - 2.77
+   * - hold cells
+     - 2,740
+     - 1.50
+     - 0.38
+     - 2,787
+     - 1.51
+     - 0.41
+   * - logic
+     - 24,869
+     - 1.18
+     - 3.17
+     - 24,838
+     - 1.14
+     - 3.16
+   * - spare flip-flops (their clock pins)
+     - 131
+     - 0.70
+     - 0.00
+     - 121
+     - 0.64
+     - 0.00
+   * - total
+     -
+     - 78.53
+     -
+     -
+     - 79.97
+     -
+
+Switching power is charged to the driver of each net. The differences and
+their causes:
+
+* Free tree, +1.23 mW. Its leaves (the cells that drive flip-flops) take
+  8.66 mW in release 4.0 against 7.08 mW in release 3.1, for the same 4,400
+  sinks, and the levels above them 3.59 against 3.93 mW. Release 4.0's
+  builder filled its leaf clusters to the fanout of 8 and drove them with
+  ``buf_8`` and ``buf_4`` (617 leaves, 7.5 sinks each), where release 3.1's
+  leaves were mostly ``buf_2`` at 4.2 sinks (1,165 leaves). A ``buf_8`` draws
+  3.6 times the internal energy of a ``buf_2`` per edge (table below), and at
+  8 sinks with their wire only a ``buf_8`` meets the builder's slew aim of
+  83.6 ps at the slow corner.
+* Gated subtrees, -0.35 mW. Release 4.0's builder used inverters below the
+  gates (internal power -0.96 mW), but with two more levels and the
+  inverters' larger input capacitance (switching +0.61 mW).
+* Flip-flops, repair buffers and logic, +0.60 mW, almost all switching: the
+  wire within and between units is 3.88 m against 3.53 m on the base die (table below). The
+  queue's nets carry 111 mm of the difference, the nets between units 63 mm,
+  the ingress 36 mm, the banyan 26 mm and the concentrator 16 mm. The
+  derivative's core is 15% smaller but its twelve macros are not, so the
+  logic beside the queue column and the tables lies in narrower strips.
+  Placement stays release 4.0's, whose zones, channels and stepping B hooks
+  were judged in run 41, so this part is not recovered.
+
+Wire by net class
+-----------------
+
+Routed wire and typical capacitance by net class, with the switching power of
+the nets' drivers at 8.51 ns. A net is within a unit when the cells at both
+of its ends, traced through repair buffers, lie in one unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Class
+     - 3.1 mm
+     - 3.1 pF
+     - 3.1 mW
+     - 4.0 mm
+     - 4.0 pF
+     - 4.0 mW
+   * - within a unit
+     - 3,165
+     - 528
+     - 8.59
+     - 3,471
+     - 587
+     - 9.05
+   * - unit to unit
+     - 363
+     - 61
+     - 1.12
+     - 405
+     - 69
+     - 1.19
+   * - clock
+     - 346
+     - 43
+     - 7.74
+     - 358
+     - 46
+     - 8.46
+   * - ``scan_en`` tree
+     - 270
+     - 42
+     - 0.00
+     - 184
+     - 28
+     - 0.00
+   * - ties
+     - 228
+     - 35
+     - 0.00
+     - 247
+     - 39
+     - 0.00
+   * - ports
+     - 27
+     - 3
+     - 0.12
+     - 29
+     - 4
+     - 0.12
+   * - scan chains
+     - 16
+     - 2
+     - 0.01
+     - 10
+     - 2
+     - 0.00
+
+The ``scan_en`` and tie trees never switch in the workload.
+
+Tree by level
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Part
+     - Release 3.1
+     - Release 4.0
+   * - root
+     - multiplexer, three ``buf_2`` delay cells
+     - multiplexer, ``dlygate4sd1`` and two ``buf_2``
+   * - free trunk
+     - levels 5 to 13: 281 buffers, ``buf_16`` and ``buf_8`` at the top; 3.93 mW with the root
+     - levels 5 to 15: 165 cells, four inverters at the top, then ``buf_16`` and ``buf_8``; 3.59 mW with the root
+   * - free leaves
+     - levels 14 and 15: 1,165 buffers, 936 of them ``buf_2``, 4.2 sinks each, 66 mm, 7.08 mW
+     - levels 16 to 18: 627 buffers, ``buf_8`` 325 and ``buf_4`` 257, 7.5 sinks each, 72 mm, 8.66 mW
+   * - gated subtrees
+     - levels 11 to 15 below the gates: 1,916 buffers, 207 mm, 3.30 mW
+     - levels 13 to 19: 2,201 cells, 2,139 of them inverters, 226 mm, 2.94 mW
+   * - sinks
+     - 13 to 15 cells from the multiplexer on, the multiplexer counted
+     - 15 to 19 cells
+
+Leaf cells
+----------
+
+A leaf of 6 or 8 flip-flops with 15.5 um of wire per sink (0.128 fF/um, the
+clock nets' mean) loads its driver with 0.028 or 0.038 pF at the slow
+corner. Slew and delay come from the kit's slow tables at an input slew of
+80 ps, energy from the typical tables, which sign-off's power uses. The
+internal power counts two edges every 8.51 ns, and input capacitance is the
+load that the cell puts on the level above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 16 16 14
+
+   * - Cell
+     - Sinks
+     - Slew, slow (ps)
+     - Delay, slow (ps)
+     - Internal, typical (uW)
+     - Per sink with input (uW)
+     - Input (fF)
+   * - ``buf_2``
+     - 6
+     - 106
+     - 185
+     - 2.35
+     - 0.46
+     - 2.6
+   * - ``buf_4``
+     - 8
+     - 85
+     - 192
+     - 4.35
+     - 0.62
+     - 3.7
+   * - ``buf_8``
+     - 8
+     - 52
+     - 147
+     - 8.61
+     - 1.26
+     - 8.6
+   * - ``inv_2``
+     - 6
+     - 104
+     - 114
+     - 0.71
+     - 0.28
+     - 5.7
+   * - ``inv_4``
+     - 6
+     - 64
+     - 76
+     - 1.28
+     - 0.53
+     - 11.2
+   * - ``inv_4``
+     - 8
+     - 77
+     - 88
+     - 1.33
+     - 0.40
+     - 11.2
+
+An inverter draws about a third of the internal energy of a buffer of the
+same drive, since it has one stage where a buffer has two, and its input
+capacitance is 1.3 to 3 times the buffer's. At the leaves, where the sinks'
+load is the same either way, the inverter saves more than its input costs
+the level above. The slow corner draws 0.78 to 0.81 times the typical
+energy, so power read from the slow tables would understate every saving by
+about a fifth.
+
+Plan
+----
+
+* Root: the multiplexer and the delay cells that the tree stage picks to
+  bring the mean insertion delay over the port registers to 2.35 ns on
+  global routes (2.5 ± 0.25 ns routed), as on the base die.
+* Trunk and leaves: inverters alone (``inv_1`` to ``inv_16``, sized by the
+  builder to its load), in both the free tree and the gated subtrees. Every
+  sink sees an even number of inverters, so that it is clocked on the rising
+  edge, and a table macro hangs only on a net of the root's polarity.
+* Leaves of 6 sinks. Eight would be cheaper (``inv_4`` at 77 ps and 0.40 uW
+  per sink), but with inverters alone the builder finds no tree at 5, 7 or 8
+  sinks and stops with no tree at its root, and with any buffer allowed it
+  builds the free tree of buffers (run 43).
+* Depth: inverters come in pairs, so the tree is deeper than a buffer tree,
+  20 to 26 cells from the multiplexer to a sink.
+* Layers: the tree's nets route on Metal2 to TopMetal1 with the signal nets,
+  the upper half of the levels under the builder's wider spacing rule.
+* Skew over every sink at most 0.419 ns at the slow corner on sign-off's
+  parasitics (release 4.0's). Routing and extraction added 0.031 and 0.035 ns
+  to the tree stage's figure in release 4.0 and in the first layout of run
+  43, so the tree stage holds 0.384 ns.
+
+The base die's tree departs from the plan in its cells: it is a buffer tree
+whose leaves are ``buf_2`` at 4.2 sinks. It stays as released.
+
+Table clock leads
+-----------------
+
+The table macros are clocked early (section Speed grades) and are the
+earliest sinks, so the skew over every sink is the largest lead plus the
+late tail T, the time by which the latest sink follows that macro's capture
+registers. In release 4.0, T was about 0.21 ns (0.419 ns of skew at a lead of
+0.205 ns), so the lead must stay under 0.419 - 0.21 = 0.20 ns. The worst
+table read had 0.040 ns over its setup bar of +0.10 ns at 7.50 ns with a lead
+of 0.153 ns, so a lead under about 0.11 ns fails that bar. The lead window is
+0.11 to 0.20 ns. The read paths of the four tables differ by about 0.12 ns at
+about the same lead (run 43), so the tree stage times each macro's reads after each try
+and keeps +0.10 ns, which the tree stage read 0.033 ns below sign-off in
+release 4.0, rather than one lower bound for all four.
+
+The aim of 0.359 ns (release 3.1's skew) needs T + lead of 0.359 ns routed,
+that is 0.31 to 0.32 ns at the tree stage. With the planned tree's tail of
+about 0.20 ns at the tree stage that leaves a lead of 0.11 ns or less, below the reads'
+bar on two of the four tables, so the aim also needs a shorter tail: the
+latest sinks are the bank writers' row registers, four gated levels below
+the free tree.
+
+Estimate and go or no-go
+------------------------
+
+``make tree-power`` prices a tree at the tree stage on global routes, with
+the clock gates' outputs at the workload's rates from a sign-off run's
+activity, so that every gated subtree counts at its own rate. On release
+4.0's and release 3.1's trees it reads 16.27 and 15.33 mW against sign-off's
+15.59 and 14.72 mW: about 0.6 mW high on both, the global routes' wire, so
+differences between trees carry over. Trees on release 4.0's placement
+(run 43), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 12
+
+   * - Tree
+     - Free tree
+     - Gated
+     - Gates
+     - Total
+   * - release 4.0: builder's choice, leaves of 8
+     - 12.68
+     - 3.11
+     - 0.48
+     - 16.27
+   * - buffers alone
+     - 11.24
+     - 3.06
+     - 0.48
+     - 14.78
+   * - inverters and ``buf_4`` to ``buf_16``
+     - 11.69
+     - 3.00
+     - 0.47
+     - 15.16
+   * - inverters and ``buf_16``
+     - 20.20
+     - 3.06
+     - 0.48
+     - 23.73
+   * - the plan: inverters alone, leaves of 6
+     - 10.65
+     - 2.99
+     - 0.48
+     - 14.11
+
+The plan saves an estimated 2.04 mW in the free tree and 0.12 mW in the
+gated subtrees at 8.51 ns. The signal wire is left as placed, so the
+estimate counts no change there. At 2.15 mW the estimate clears the go
+threshold of 0.8 mW, and the layout went ahead. Sign-off measured 77.71 mW
+(release 4.0: 79.97 mW): 2.03 mW less in the free tree, 0.12 mW less in the
+gated subtrees and 0.11 mW less elsewhere.
+
 Stepping B
 ==========
 
