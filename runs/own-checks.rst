@@ -99,6 +99,27 @@ failed there. The bad inputs were copies in the build folder, never committed.
      - the derivative's ``copynet_scan.def`` with the first register of chain
        0 deleted
      - ``scan description FAIL: 1 differences``, exit 1
+   * - derivative's clock tree check, skew over every sink
+       (``make s-check-clock``)
+     - run 43's layout 3 on its sign-off parasitics with the skew bar set to
+       0.30 ns (``S_CLOCK_LIMITS``)
+     - ``FAIL skew 0.388 ns over 0.30 ns``, ``check_clock_tree slow FAIL``,
+       exit 2
+   * - tree stage's skew bar (``flow/clock_tree.tcl``)
+     - run 43's layout 2 before a try was taken back for a late sink below
+       its net: a table macro 249 um from its net
+     - ``skew 0.455 ns`` and ``the clock tree misses its insertion delay or
+       skew at the slow corner``, exit 1
+   * - tree stage, table leads with the skew to each macro
+     - run 43's tree with the lead floor at 0.15 ns and the tree stage's skew
+       bar at 0.384 ns
+     - ``no tree net leads the capture registers of
+       g_table[0].u_table.u_sram.u_macro by 0.15 to 0.20 ns``, exit 1
+   * - power by group (``make power-split``)
+     - run 43's layout 3 read against release 4.0's sign-off run, whose
+       power table lacks the new tree and repair cells
+     - ``12203 instances of the layout have no power, such as hold21718``,
+       exit 1
 
 Faults planted by sign-off
 --------------------------
