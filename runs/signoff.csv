@@ -112,70 +112,70 @@ copynet-s,bench_copies_per_slot,16
 copynet-s,bench_cycles,7302
 copynet-s,bench_mixed_copies_per_slot,12.67
 copynet-s,bench_unicast_cells_per_slot,8
-copynet-s,cell_area_um2,1.21948e+06
+copynet-s,cell_area_um2,1.219e+06
 copynet-s,core_area_um2,3.07099e+06
 copynet-s,die_area_um2,3.14874e+06
 copynet-s,excepted_endpoints,4268
 copynet-s,exceptions,8
-copynet-s,hold_slack_ns,0.081374
+copynet-s,hold_slack_ns,0.091409
 copynet-s,max_delays_ns,8.51
 copynet-s,period_ns,8.51
-copynet-s,power_mw,79.968
-copynet-s,setup_slack_ns,0.751174
+copynet-s,power_mw,77.7083
+copynet-s,setup_slack_ns,0.799644
 copynet-s,synth_cells,37763
 copynet-s,timed_endpoints,57119
-copynet-s,wire_length_um,4.68404e+06
+copynet-s,wire_length_um,4.69359e+06
 copynet-s-b,bench_cells_per_slot,16
 copynet-s-b,bench_copies_per_slot,16
 copynet-s-b,bench_cycles,7302
 copynet-s-b,bench_mixed_copies_per_slot,12.67
 copynet-s-b,bench_unicast_cells_per_slot,8
-copynet-s-b,cell_area_um2,1.21948e+06
+copynet-s-b,cell_area_um2,1.219e+06
 copynet-s-b,core_area_um2,3.07099e+06
 copynet-s-b,die_area_um2,3.14874e+06
 copynet-s-b,excepted_endpoints,4268
 copynet-s-b,exceptions,8
-copynet-s-b,hold_slack_ns,0.081371
+copynet-s-b,hold_slack_ns,0.091409
 copynet-s-b,max_delays_ns,8.51
 copynet-s-b,period_ns,8.51
-copynet-s-b,power_mw,79.9696
-copynet-s-b,setup_slack_ns,0.751282
+copynet-s-b,power_mw,77.7096
+copynet-s-b,setup_slack_ns,0.799758
 copynet-s-b,synth_cells,37698
 copynet-s-b,timed_endpoints,57119
-copynet-s-b,wire_length_um,4.68754e+06
+copynet-s-b,wire_length_um,4.69711e+06
 copynet-s-b-fast,bench_cells_per_slot,16
 copynet-s-b-fast,bench_copies_per_slot,16
 copynet-s-b-fast,bench_cycles,7302
 copynet-s-b-fast,bench_mixed_copies_per_slot,12.67
 copynet-s-b-fast,bench_unicast_cells_per_slot,8
-copynet-s-b-fast,cell_area_um2,1.21948e+06
+copynet-s-b-fast,cell_area_um2,1.219e+06
 copynet-s-b-fast,core_area_um2,3.07099e+06
 copynet-s-b-fast,die_area_um2,3.14874e+06
 copynet-s-b-fast,excepted_endpoints,4268
 copynet-s-b-fast,exceptions,8
-copynet-s-b-fast,hold_slack_ns,0.081371
+copynet-s-b-fast,hold_slack_ns,0.091409
 copynet-s-b-fast,max_delays_ns,7.5
 copynet-s-b-fast,period_ns,7.5
-copynet-s-b-fast,power_mw,90.7364
-copynet-s-b-fast,setup_slack_ns,0.139584
+copynet-s-b-fast,power_mw,88.172
+copynet-s-b-fast,setup_slack_ns,0.123437
 copynet-s-b-fast,synth_cells,37698
 copynet-s-b-fast,timed_endpoints,57119
-copynet-s-b-fast,wire_length_um,4.68754e+06
+copynet-s-b-fast,wire_length_um,4.69711e+06
 copynet-s-fast,bench_cells_per_slot,16
 copynet-s-fast,bench_copies_per_slot,16
 copynet-s-fast,bench_cycles,7302
 copynet-s-fast,bench_mixed_copies_per_slot,12.67
 copynet-s-fast,bench_unicast_cells_per_slot,8
-copynet-s-fast,cell_area_um2,1.21948e+06
+copynet-s-fast,cell_area_um2,1.219e+06
 copynet-s-fast,core_area_um2,3.07099e+06
 copynet-s-fast,die_area_um2,3.14874e+06
 copynet-s-fast,excepted_endpoints,4268
 copynet-s-fast,exceptions,8
-copynet-s-fast,hold_slack_ns,0.081374
+copynet-s-fast,hold_slack_ns,0.091409
 copynet-s-fast,max_delays_ns,7.5
 copynet-s-fast,period_ns,7.5
-copynet-s-fast,power_mw,90.7345
-copynet-s-fast,setup_slack_ns,0.139624
+copynet-s-fast,power_mw,88.1706
+copynet-s-fast,setup_slack_ns,0.123419
 copynet-s-fast,synth_cells,37763
 copynet-s-fast,timed_endpoints,57119
-copynet-s-fast,wire_length_um,4.68404e+06
+copynet-s-fast,wire_length_um,4.69359e+06
