@@ -599,7 +599,7 @@ DR-47. Runs 33 to 35 hold the figures.
      - serious
      - The tree stage hung each table macro on a net whose lead lay within 0.15 to 0.28 ns and held skew only to 0.6 ns, so a tree that misses the 0.419 ns skew bar passed every check until sign-off.
      - The derivative's settings hold skew over every sink to 0.419 ns in the clock tree check and to 0.384 ns at the tree stage (0.035 ns kept for routing), a macro's try is taken back when it widens the skew or makes a sink below its net later than the tree's latest, and the lead window is 0.11 to 0.20 ns with each macro's reads timed against +0.10 ns (specification, section Clock tree).
-     - The tree stage failed a tree at 0.455 ns and found no net for a table at 0.384 ns before the rules were completed; the clock tree check failed at a bar of 0.30 ns on the taken layout; skew 0.388 ns routed on sign-off's parasitics (run 43).
+     - The tree stage failed a tree at 0.455 ns and found no net for a table at 0.384 ns before the rules were completed; the clock tree check failed at a bar of 0.30 ns on the taken layout; skew 0.388 ns routed on sign-off's parasitics (run 43), the same on both steppings in the release run (run 44).
    * - DR-R24
      - serious
      - A saving per sink multiplied over every sink counts gated sinks at the full clock rate and overstates the saving about twice.
@@ -614,12 +614,12 @@ DR-47. Runs 33 to 35 hold the figures.
      - minor
      - One README table with release 4.0's column as well takes the README to about 12,000 characters.
      - The README holds one table of four columns; release 4.0's derivative figures are in the release history.
-     - README length at the release commit.
+     - The README of release 4.1's record, 11,055 characters (run 44).
    * - DR-R27
      - minor
      - The no-go branch would have dropped the power goals.
      - The power goals went into every sign-off configuration before the layout work.
-     - Sign-off's goal check on every level at the release run.
+     - Sign-off's goal check, ``power_mw`` among its goals, passed on all ten levels in the release runs (run 44).
 
 The second review also found sound the table read with the lead, by an
 estimate of 0.5 to 0.7 ns that leaves out the common clock path which the lead

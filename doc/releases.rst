@@ -42,18 +42,23 @@ figures that the last release run wrote.
      - 42
      - the compact derivative beside release 3.1
      - 10
+   * - 4.1
+     - ``beaabfb``
+     - 44
+     - the derivative's clock tree by plan, workload power judged at every level
+     - 10
 
 Building a release
 ------------------
 
 Each release rebuilds from its own commit. In a clone::
 
-    git checkout ba9c421
+    git checkout beaabfb
     make signoff THREADS=4 SIGNOFF_ARGS=--record
 
-rebuilds the release (here 4.0) and its whole sign-off as its run did, and
+rebuilds the release (here 4.1) and its whole sign-off as its run did, and
 ``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv`` anew. The other
-releases are built the same way from ``668c820``, ``0b4d258``, ``7e383cb`` and
+releases are built the same way from ``ba9c421``, ``668c820``, ``0b4d258``, ``7e383cb`` and
 ``ac94adb``. Sign-off refuses ``--record`` and ``--release`` in one run, so the
 release bars are judged afterwards, one run for each level. From release 4.0
 ``make signoff-release`` starts these runs, ``RELEASE_JOBS`` at a time. At
@@ -413,7 +418,7 @@ are sign-off's, insertion and skew the project's own clock check).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - 1.0 (run 24)
@@ -421,9 +426,11 @@ are sign-off's, insertion and skew the project's own clock check).
      - 3.0 (run 35)
      - 3.1 (run 39)
      - 4.0, derivative (run 42)
+     - 4.1, derivative (run 44)
    * - built to
      - 8.51 ns
      - 8.51 ns
+     - 7.50 ns
      - 7.50 ns
      - 7.50 ns
      - 7.50 ns
@@ -433,77 +440,90 @@ are sign-off's, insertion and skew the project's own clock check).
      - +1.040 ns (registers +1.134)
      - +1.040 ns
      - +0.751 ns
+     - +0.800 ns
    * - setup at 7.50 ns
      - --
      - -0.394 ns (run 34)
      - +0.124 ns
      - +0.124 ns
      - +0.140 ns
+     - +0.123 ns
    * - hold, fast corner
      - +0.121 ns
      - +0.082 ns
      - +0.094 ns
      - +0.094 ns
      - +0.081 ns
+     - +0.091 ns
    * - insertion, mean over port registers, slow
      - 2.524 ns
      - 2.476 ns
      - 2.412 ns (latest sink 2.607)
      - 2.412 ns
      - 2.444 ns
+     - 2.488 ns
    * - skew over every sink, slow
      - 0.221 ns
      - 0.295 ns
      - 0.359 ns
      - 0.359 ns
      - 0.419 ns
+     - 0.388 ns
    * - tree buffers and delay cells
      - 2,423
      - 2,875
      - 3,365
      - 3,365
      - 2,996
+     - 4,540 (4,537 inverters, 3 root delay cells)
    * - clock gate enables, setup slow and hold fast (flow)
      - 5.812, 0.098 ns
      - 1.455, 0.265 ns at 8.51 ns
      - 0.462, 0.279 ns at 7.50 ns
      - as 3.0
      - not measured
+     - 1.204, 0.204 ns at 7.50 ns
    * - workload power at 8.51 ns
      - 94.09 mW
      - 78.53 mW (clock 14.78, flip-flops 40.27, logic 9.28, macros 14.20)
      - 78.53 mW (14.72, 40.37, 9.31, 14.14)
      - 78.53 mW
      - 79.97 mW
+     - 77.71 mW
    * - workload power at 7.50 ns
      - --
      - 89.10 mW (run 35)
      - 89.10 mW (16.70, 45.80, 10.56, 16.04)
      - 89.10 mW
      - 90.73 mW
+     - 88.17 mW
    * - IR drop, worst rail, 8.51 and 7.50 ns
      - 0.211%
      - 0.200%
      - 0.185%, 0.210%
      - 0.185%, 0.210%
      - 0.264%, 0.300%
+     - 0.257%, 0.292%
    * - synthesized and placed cells
      - 48,947, 66,516
      - 37,623, 55,687
      - 37,608, 55,970
      - 37,608, 55,970
      - 37,763, 55,127
+     - 37,763, 56,540
    * - standard-cell area, placed
      - 1,296,802 um²
      - 1,229,089 um²
      - 1,228,902 um²
      - 1,228,902 um²
      - 1,219,484 um²
+     - 1,218,997 um²
    * - utilization, floorplan and placed
      - 47.3%, 49.6%
      - 43.8%, 46.3%
      - 43.8%, 46.4%
      - 43.8%, 46.4%
+     - 55.6%, 59.3%
      - 55.6%, 59.3%
    * - spare share, farthest cell
      - 2.18%, 112.3 um
@@ -511,11 +531,13 @@ are sign-off's, insertion and skew the project's own clock check).
      - 2.31%, 118.9 um
      - 2.31%, 118.9 um
      - 2.14%, 115.7 um
+     - 2.14%, 115.7 um
    * - mutants caught, of 30 and of 20
      - 28, 17
      - 28, 15
      - 28, 15
      - 28, 16
+     - check passed, figures not recorded
      - check passed, figures not recorded
    * - hand-off models, slow corner
      - 7.8 ps
@@ -523,13 +545,14 @@ are sign-off's, insertion and skew the project's own clock check).
      - 7.2 ps
      - 7.2 ps
      - 6.6 ps
+     - 6.5 ps
 
 Stepping B by release. From release 3.0 the figures at 8.51 ns and 7.50 ns
 are given in that order. The derivative's stepping B carries change 1 alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - 1.0
@@ -537,11 +560,13 @@ are given in that order. The derivative's stepping B carries change 1 alone.
      - 3.0
      - 3.1
      - 4.0, derivative
+     - 4.1, derivative
    * - gates, change 1 and change 2
      - 19, 24
      - 21, 24
      - 21, 24
      - 21, 24
+     - 21, --
      - 21, --
    * - setup, both changes
      - +0.833 ns
@@ -549,11 +574,13 @@ are given in that order. The derivative's stepping B carries change 1 alone.
      - +1.040, +0.123 ns
      - +1.040, +0.123 ns
      - +0.751, +0.140 ns
+     - +0.800, +0.123 ns
    * - setup, change 2 alone
      - +0.822 ns
      - +0.611 ns
      - +1.040, +0.123 ns
      - +1.040, +0.123 ns
+     - --
      - --
    * - hold, fast corner
      - +0.121 ns
@@ -561,19 +588,23 @@ are given in that order. The derivative's stepping B carries change 1 alone.
      - +0.094 ns
      - +0.094 ns
      - +0.081 ns
+     - +0.091 ns
    * - workload power
      - 94.12 mW
      - 78.56 mW
      - 78.56, 89.14 mW
      - 78.56, 89.14 mW
      - 79.97, 90.74 mW
+     - 77.71, 88.17 mW
    * - synthesized cells from the patched RTL, both and change 2
      - --
      - 37,676, 37,624
      - 37,698, 37,687
      - 37,698, 37,687
      - 37,698
+     - 37,698
    * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
      - 0, 0, 0, 0
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -585,11 +616,12 @@ are given in that order. The derivative's stepping B carries change 1 alone.
      - none
      - none
      - none
+     - none
 
 Open and weak items
 -------------------
 
-These stand at release 4.0.
+These stand at release 4.1.
 
 Scan test. Stuck-at fault coverage needs an ATPG tool, and none is installed
 here, so the block has no pattern set and no coverage figure. The scan design
@@ -608,31 +640,38 @@ bypass would observe them, and the macros' BIST ports are tied off. The clock
 multiplexer's ``clk`` input and the synchroniser's path into the reset are
 used only with ``test_mode`` at 0, so scan does not reach them either.
 
-- The derivative's table reads keep +0.140 ns at 7.50 ns and ``queue_ready``
-  +0.281 ns. At global route, behind the tree, the ingress counters kept only
-  +0.088 ns (run 41, F10), which the routed repair then widened.
+- The derivative's least setup margin at 7.50 ns is +0.123 ns, on the queue's
+  tag array window (``win_group`` from ``head``), 0.017 ns below release
+  4.0's +0.140 ns; its table reads keep +0.151 ns (run 44). At global route,
+  behind layout 1's tree, the ingress read-back registers read -0.204 ns
+  before the routed repair (run 43).
 - The derivative's stepping B closes 7.50 ns only since its synthesis is given
   change 1's 2.6 ns reserve and its placement holds change 1's registers and
   their drivers near the run count. Floorplans F4 to F8 missed by 0.15 to
   0.78 ns with placements that differed in small settings (run 41), so a
   change to the derivative's placement must be followed by stepping B's ECO
   and its sign-off before it is taken.
-- The derivative's clock tree is built largely of inverters (2,143 of 2,996
-  cells) where release 3.1's has none, and its skew is 0.419 ns over every
-  sink against 0.359 ns, within the 0.6 ns limit.
+- The derivative's tree is built of inverters alone with leaves of 6 sinks,
+  because the tree builder finds no inverter tree at 5, 7 or 8 sinks and
+  keeps the free tree to buffers whenever a buffer is allowed (run 43). Its
+  skew over every sink is 0.388 ns, short of release 3.1's 0.359 ns; the
+  latest sinks are the bank writers' row registers. Routing added 0.049 ns
+  to the tree stage's skew, more than the 0.035 ns that the tree stage keeps
+  for it. Three table macros are clocked over 300 to 443 um of wire.
+- The derivative's signal wire is 0.35 m longer than release 3.1's within and
+  between units, about 0.6 mW of switching, which the held placement keeps.
 - The derivative's channels are placed at 0.746 against their bound of 0.76.
 - Repair takes the cells beside the derivative's east channel mouths to 0.58
-  to 0.63, above release 3.1's 0.57 to 0.60 (run 41, F4). At the release
-  commit the comment of the derivative's placement settings says that repair
-  brings them to release 3.1's density. The comment alone has been corrected
-  since.
+  to 0.63, above release 3.1's 0.57 to 0.60 (run 41, F4). Release 4.0's
+  placement settings said that repair brings them to release 3.1's density.
+  Release 4.1's comment gives run 41's figures.
 - Four whole sign-off runs at once, with their tools, ran this machine's
-  47 GB out in the release run. The out-of-memory killer ended three of them
+  47 GB out in release 4.0's run. The out-of-memory killer ended three of them
   (``copynet-b``, ``copynet-s-b`` and ``copynet-b-change2-fast``). The first two
   were run again side by side and passed, and the third is judged by its
   release run (run 42). ``make signoff`` runs two whole sign-off runs at once,
   one for each die, and ``make signoff-release`` runs at most ``RELEASE_JOBS``
-  (3 by default).
+  (3 by default). In run 44 ``make signoff`` ran alone and no run was ended.
 - The table reads keep +0.124 ns at 7.50 ns, the least margin of the base
   die. A table macro reads in 6.4 ns at the slow corner, and the margin rests
   on a clock lead of 0.155 to 0.181 ns, whose upper bound is set by the skew
@@ -683,8 +722,35 @@ used only with ``test_mode`` at 0, so scan does not reach them either.
 Release 4.1
 -----------
 
-Release 4.1 is in progress. It builds the derivative's clock tree by plan,
-and every sign-off run judges the workload's power. Commit ``c89be9e`` gave
-each of the ten sign-off configurations a goal on ``power_mw``, the
-specification's power limits of 82.45 mW at 8.51 ns and 93.55 mW at
-7.50 ns. The figures of release 4.1 will be added with its release run.
+Release 4.1 is commit ``beaabfb`` (run 44). It keeps release 4.0's two dies,
+RTL and placements and rebuilds the derivative's clock tree by plan:
+
+- The derivation of the tree, from sign-off's own power and parasitics of
+  both dies at 8.51 ns, is the specification's section Clock tree. Release
+  4.0's excess of 1.44 mW over release 3.1 lay in the free tree's leaves
+  (``buf_8`` and ``buf_4`` at 7.5 sinks) and in the longer signal wire of the
+  smaller die.
+- The derivative's tree is of inverters alone, with leaves of six sinks
+  (``flow/derivative/clock.tcl``). Its skew over every sink is held to
+  0.419 ns by the clock tree check and to 0.384 ns at the tree stage, whose
+  table lead search now keeps each macro's reads at +0.10 ns, never loads a
+  net past the kit's fanout limit and takes back a try that makes a sink
+  later than the tree's latest (run 43). Release 3.1's routed DEFs rebuild
+  byte for byte with the changed stage.
+- Every sign-off level has a goal on ``power_mw``, the specification's
+  limits of 82.45 mW at 8.51 ns and 93.55 mW at 7.50 ns.
+- The README is one page, and this history holds the earlier releases.
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone of
+``beaabfb`` with an empty home directory, with nothing beside it, passed
+every whole sign-off run, own check, proof, layer comparison and views check
+in 99 minutes. The ``--release`` runs then passed on all ten levels with
+every fault planted and caught, the last six two at a time after the
+out-of-memory killer ended one of three at once (run 44).
+
+Against release 4.0 the derivative draws 77.71 mW at 8.51 ns (79.97 mW) and
+88.17 mW at 7.50 ns (90.73 mW), below release 3.1's 78.53 and 89.10 mW. Its
+skew over every sink is 0.388 ns (0.419 ns), its least setup margin at 7.50
+ns +0.123 ns (+0.140 ns), on the queue's tag array window, its hold +0.091 ns
+(+0.081 ns), change 1's room 2.93 ns (3.31 ns) and stepping B 21 gates as
+before. The tables of figures above carry both columns.
