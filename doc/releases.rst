@@ -670,8 +670,8 @@ used only with ``test_mode`` at 0, so scan does not reach them either.
   (``copynet-b``, ``copynet-s-b`` and ``copynet-b-change2-fast``). The first two
   were run again side by side and passed, and the third is judged by its
   release run (run 42). ``make signoff`` runs two whole sign-off runs at once,
-  one for each die, and ``make signoff-release`` runs at most ``RELEASE_JOBS``
-  (3 by default). In run 44 ``make signoff`` ran alone and no run was ended.
+  one for each die, and ``make signoff-release`` runs at most ``RELEASE_JOBS``, 3 by default
+  at release 4.1's commit and 2 since. In run 44 ``make signoff`` ran alone and no run was ended.
 - The table reads keep +0.124 ns at 7.50 ns, the least margin of the base
   die. A table macro reads in 6.4 ns at the slow corner, and the margin rests
   on a clock lead of 0.155 to 0.181 ns, whose upper bound is set by the skew

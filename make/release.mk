@@ -42,11 +42,11 @@ $(addprefix compare-layers-b-,$(B_STEPPINGS)): compare-layers-b-%: $(ECO_BUILD)/
 		LAYERS_REPORT=$(ECO_BUILD)/$*/layers.txt
 
 # The release bars on all ten levels after make signoff SIGNOFF_ARGS=--record, faults
-# planted, RELEASE_JOBS runs side by side (three need about 40 GB at their peak), each
-# into its own folder; a summary line each
+# planted, RELEASE_JOBS runs side by side, each into its own folder; a summary line each.
+# Three at once ran this machine's 47 GB out once (run 44), so two is the default.
 RELEASE_CONFIGS := copynet copynet_fast copynet_b copynet_b_fast copynet_b_change2 copynet_b_change2_fast \
 	copynet_s copynet_s_fast copynet_s_b copynet_s_b_fast
-RELEASE_JOBS ?= 3
+RELEASE_JOBS ?= 2
 RELEASE_OUT ?= build/release-runs
 
 .PHONY: signoff-release
