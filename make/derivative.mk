@@ -143,6 +143,21 @@ function-checks-s: $(S_SOURCE)/design.json $(S_B_SOURCE)/design.json
 		signoff run signoff/$$config.toml --only lock,design --out $(S_BUILD)/signoff-function-$$config || exit 1; \
 	done
 
+# the derivative's bench figures: sign-off's testbench, coverage and mutant checks of
+# stepping A (change 2 in the RTL) and of stepping B (the stepping B bench), each in a
+# run of its own
+.PHONY: s-bench-figures
+s-bench-figures: bench-b-cases
+	for config in copynet_s copynet_s_b; do \
+		signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants \
+			--out $(S_BUILD)/signoff-bench-$$config > $(S_BUILD)/signoff-bench-$$config.log 2>&1 \
+			|| { tail -5 $(S_BUILD)/signoff-bench-$$config.log; exit 1; }; \
+		tail -1 $(S_BUILD)/signoff-bench-$$config.log; \
+		python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+			[print(" ", name, item["name"] + ":", item["text"]) for name in ("coverage", "mutants") \
+			 for item in checks[name]["items"]]' $(S_BUILD)/signoff-bench-$$config/report.json || exit 1; \
+	done
+
 s-early: s-detail-place
 	signoff run signoff/copynet_s.toml --early $(S_FLOW)/8_detail_place.def --out $(S_BUILD)/signoff-early
 	signoff run signoff/copynet_s_fast.toml --early $(S_FLOW)/8_detail_place.def --out $(S_BUILD)/signoff-early-fast
