@@ -120,6 +120,26 @@ failed there. The bad inputs were copies in the build folder, never committed.
        power table lacks the new tree and repair cells
      - ``12203 instances of the layout have no power, such as hold21718``,
        exit 1
+   * - layer density (``scripts/density_windows.py``, run 45)
+     - release 3.1's GDS read with the derivative's DEF
+     - ``FAIL: build/flow/final.gds: top cell copynet spans [0.0, 1.26,
+       1622.4, 2274.3], the DEF's die is [0.0, 0.0, 1500.0, 2099.16]``, exit 1
+   * - fill capacitance (``scripts/fill_capacitance.py``, run 45)
+     - a copy of the kit's ITF without its Metal3 line; and fill asked at
+       8 um, beyond the field's width
+     - ``FAIL: the ITF has no conductor Metal3`` and ``FAIL: Metal2: fill at
+       8.0 um leaves less than 5.0 um of it inside the 12.0 um half-width of
+       the field``, exit 1
+   * - fill parasitics (``scripts/fill_spef.py``, run 45)
+     - the derivative's sign-off SPEF read with release 3.1's DEF
+     - ``FAIL: ... _01052_ is not a net of the DEF``, exit 1
+   * - fill timing (``scripts/fill_timing.tcl``, run 45)
+     - a SPEF that does not exist; ``FILL_CHECK=both``
+     - ``FAIL reading build/bad/none.spef: STA-1640`` and ``FAIL: FILL_CHECK
+       is both, not max or min``, exit 1
+   * - fill bound (``scripts/fill_bound.py``, run 45)
+     - a filled table cut to its first 100 end points
+     - ``FAIL: 28848 end points are in one table only``, exit 1
 
 Faults planted by sign-off
 --------------------------
