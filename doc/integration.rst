@@ -88,6 +88,153 @@ up to the crossings at or below 0.5% of the supply, so that the cells see at
 most 2%. At the 600 um pitch the block drops 0.20% on the worse rail
 at 78.5 mW (run 30; release 1.0: 94.1 mW).
 
+Metal fill and density
+----------------------
+
+The block's GDS holds no fill on any layer, and its sign-off runs no density
+rule. The kit's density rules are the chip's: run 45 ran them by sign-off on
+both dies' stepping A as released, and measured every layer (``make
+density``; run record 45). Figures in % of the die or of an 800 x 800 um
+window placed as the kit's deck places them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 15 15 15 15
+
+   * - Layer
+     - Kit's rule, global and window
+     - Release 3.1, global
+     - windows
+     - Derivative, global
+     - windows
+   * - Activ
+     - 35 to 55 (AFil.g, g1); 25 to 65 (AFil.g2, g3)
+     - 33.96
+     - 32.6 to 36.3
+     - 34.74
+     - 34.1 to 36.7
+   * - GatPoly
+     - at least 15 (GFil.g)
+     - 22.65
+     - 18.7 to 24.8
+     - 20.40
+     - 18.7 to 20.5
+   * - Metal1
+     - 35 to 60 (M1.j, k); 25 to 75 (M1Fil.h, k)
+     - 29.14
+     - 26.1 to 37.0
+     - 32.02
+     - 31.6 to 36.8
+   * - Metal2
+     - 35 to 60 (M2.j, k); 25 to 75 (M2Fil.h, k)
+     - 16.27
+     - 13.8 to 30.1
+     - 19.24
+     - 18.6 to 28.7
+   * - Metal3
+     - the same (M3)
+     - 19.10
+     - 16.3 to 36.1
+     - 22.64
+     - 22.1 to 34.1
+   * - Metal4
+     - the same (M4)
+     - 21.17
+     - 17.3 to 37.0
+     - 25.09
+     - 23.6 to 35.4
+   * - Metal5
+     - the same (M5)
+     - 11.07
+     - 8.8 to 24.4
+     - 13.42
+     - 12.4 to 24.1
+   * - TopMetal1
+     - 25 to 70 (TM1.c, d)
+     - 18.99
+     - 16.9 to 24.3
+     - 23.30
+     - 21.6 to 27.9
+   * - TopMetal2
+     - 25 to 70 (TM2.c, d)
+     - 0
+     - 0
+     - 0
+     - 0
+
+No layer is at or near a maximum: the densest window of any metal is 37.0%
+against 75%, the densest global metal 32.0% against 60%, and Activ 34.7%
+against 55%. The block has nothing to change for a maximum. Stepping B moves
+no figure by more than 0.5 points in a window and 0.1 points globally (the
+area of the shapes that differ from stepping A over the smallest window's);
+it rewires Metal2 to TopMetal1 only.
+
+What the chip must fill:
+
+- Metal2 to Metal5 inside the block. Both dies hold whole 800 um windows, and
+  each of these layers is below the window minimum of 25% in some of them
+  (M2Fil.h to M5Fil.h), down to 8.8% (release 3.1's Metal5 at its lower left
+  corner). Only fill inside the block raises those windows. The least windows
+  have room: the area where fill fits, beyond 0.42 um from drawn metal
+  (MnFil.c) and at least 1 um wide (MnFil.a1), is 29 to 78% of those windows.
+  The kit's Metal fill is at most 5 um wide (MnFil.a2), 0.42 um from other
+  fill (MnFil.b) and 1 um from TRANS (MnFil.d).
+- The global minimums of Metal1 to Metal5 (35%, Mn.j), Activ (35%, AFil.g)
+  and TopMetal1 (25%, TM1.c) are the chip's as a whole. The block is below
+  each (Activ by 1.0 and 0.3 points, Metal1 by 5.9 and 3.0, Metal2 to Metal5
+  by 10 to 24, TopMetal1 by 6.0 and 1.7), so the chip's fill must carry the
+  block's share, inside or outside it. The block leaves Activ and GatPoly
+  almost no room (3 to 4% of its area, with AFil.c, AFil.c1 and AFil.d, GFil.d
+  and GFil.e), since its rows and macros cover the die.
+- TopMetal2 is the chip's own: the block draws none, and the chip's supply
+  straps over it and its fill set its 25% (TM2.c). TopMetal1 fill keeps 3 um
+  from the block's straps and wires (TM1Fil.c), 5 to 10 um wide (TM1Fil.a,
+  TM1Fil.a1) and 3 um apart (TM1Fil.b).
+- Over the SRAM macros: their layouts carry no fill-exclusion shape, and they
+  leave little room on Metal1 to Metal3 and TopMetal1 (2 to 5% of their
+  footprints free on the derivative) and much on Metal4 and Metal5 (38% and
+  59 to 61%). Most
+  of the block's room for fill lies beside the macros (40 to 75% free on
+  Metal2 to Metal5).
+
+Chip fill inside the block adds capacitance that the block's sign-off never
+saw. Run 45 bounds it from the kit's interconnect stack: with grounded, solid
+fill on both sides at the kit's least distance of 0.42 um and over and under
+the wire on the adjacent layers, as the kit's rules allow, a wire gains 0.06
+to 0.12 fF per um on Metal1 to Metal5 (0.15 on TopMetal1 at its 3 um), about
+two thirds of the block's wire capacitance, and the bound on the least slack
+falls to -2.3 and -3.5 ns of setup at 7.50 ns and -0.26 and -0.22 ns of hold
+(release 3.1 and the derivative). With the fill kept d from the block's wires in
+plan view on the same layer and the layers above and below, the bound on the
+least slack is:
+
+.. code-block:: text
+
+                      setup 7.50 ns        setup 8.51 ns        hold
+    fill kept         rel. 3.1   deriv.    rel. 3.1   deriv.    rel. 3.1   deriv.
+    (none)            +0.124     +0.123    +0.886     +0.665    +0.084     +0.092
+    1 um              -0.681     -1.345    +0.276     -0.335    -0.070     -0.045
+    2 um              -0.169     -0.905    +0.479     +0.105    -0.034     -0.018
+    3 um              -0.141     -0.769    +0.557     +0.241    -0.020     -0.007
+    5 um              -0.033     -0.281    +0.701     +0.530    +0.025     +0.034
+
+These are the flow's timer on sign-off's parasitics, fill where it hurts most
+(launch clock and data slowed, capture clock not, or the reverse for hold);
+sign-off's own least margins are +0.124 and +0.123 ns at 7.50 ns and +0.094
+and +0.091 ns hold, and this timer reads the 8.51 ns margins lower than
+sign-off does (+0.886 and +0.665 against +1.040 and +0.800 ns; run record 45). Fill spread evenly over every net is milder: the derivative's
+7.50 ns margin holds about 3% more wire capacitance on every net.
+
+So no fill inside the block keeps the 7.50 ns grade within its margin in the
+worst case, and at 8.51 ns and for hold the chip would have to keep its fill
+2 um (8.51 ns) and 5 um (hold) from the block's wires on three layers at once;
+how much room that leaves for the window minimums was not measured. This is
+open. The fix
+that the block needs is its own fill: Metal1 to TopMetal1 fill drawn into the
+block's layout by the kit's rules, extracted with the block and signed off at
+both grades, with the chip told to add none inside the block's outline. No
+layout was changed for this.
+
 Test
 ----
 

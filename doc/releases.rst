@@ -621,7 +621,8 @@ are given in that order. The derivative's stepping B carries change 1 alone.
 Open and weak items
 -------------------
 
-These stand at release 4.1.
+These stand at release 4.1, with run 45's density measurement and the
+derivative's bench figures, which changed no layout.
 
 Scan test. Stuck-at fault coverage needs an ATPG tool, and none is installed
 here, so the block has no pattern set and no coverage figure. The scan design
@@ -710,8 +711,29 @@ used only with ``test_mode`` at 0, so scan does not reach them either.
 - Sign-off's RTL check of stepping A leaves 5 of 40,966 compare points
   (``soc_count[1:2]``, ``cells_dropped[1]`` and two more) to 20,000 random
   cycles, without a full proof.
-- Not checked: stuck-at fault coverage (no ATPG tool, above), metal density
-  and the inside of the SRAM macros (a black box to DRC and LVS). The kit's
+- Neither die holds fill, and no sign-off level runs the kit's density
+  rules. Run on both released stepping A layouts outside the levels (run 45),
+  they find no layer above a maximum (densest metal window 37.0% against 75%)
+  and fail every metal's global minimum and the window minimum of Metal2 to
+  Metal5 (down to 8.8%, release 3.1's Metal5), Activ's global minimum by 1.0
+  and 0.3 points, and TopMetal1's and TopMetal2's. The windows lie inside the
+  block, so the chip must fill inside it. Fill at the kit's least distance,
+  over and under the block's wires, bounds the least setup slack at -2.3 and
+  -3.5 ns at 7.50 ns and hold at -0.26 and -0.22 ns; kept 5 um from the
+  wires on three layers it still bounds 7.50 ns setup at -0.03 and -0.28 ns.
+  The fix is the block's own fill, extracted and signed off with the block
+  (integration notes, section Metal fill and density). It is not done.
+- The fill bound treats fill as grounded and solid, a 2-D field on the
+  typical stack, and is timed by the flow's timer, which reads sign-off's
+  7.50 ns setup to 1 ps but release 3.1's hold 10 ps low and both dies' 8.51
+  ns setup 0.14 to 0.15 ns low at the ``queue_ready`` output (run 45); the
+  cause of the 8.51 ns difference was not traced.
+- Sign-off's mutant draw on the derivative's sources (change 2, and both
+  changes with the stepping B bench) leaves the same six survivors as on
+  release 3.1's stepping A (4, 29, 95, 102, 104, 110; run 45). ``make
+  mutant-proofs`` has proved them on release 3.1's stepping A RTL only.
+- Not checked: stuck-at fault coverage (no ATPG tool, above) and the inside
+  of the SRAM macros (a black box to DRC and LVS). The kit's
   extra DRC rules, which sign-off leaves out at this size, found no marker on
   release 3.0's stepping A and both stepping B layouts (run 35), which
   release 3.1 keeps. Change 1 alone is built and proved equal to its patched
