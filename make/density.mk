@@ -40,7 +40,7 @@ density-signoff:
 # fill could go, and how far stepping B can move them
 density-windows:
 	mkdir -p $(DENSITY_OUT)
-	$(foreach die,$(DENSITY_DIES),$(call density_windows,$(die),$(density_$(die))))
+	$(foreach die,$(DENSITY_DIES),$(call density_windows,$(die),$(word 1,$(density_$(die))),$(word 2,$(density_$(die))),$(word 3,$(density_$(die)))))
 
 define density_windows
 	for file in $(2) $(3) $(4); do test -f $$file || { echo "FAIL no $$file"; exit 1; }; done
