@@ -19,7 +19,8 @@ Density rules by sign-off
 (``signoff/copynet_density.toml`` and ``signoff/copynet_s_density.toml``,
 ``[decks] density = true``, ``--only drc``, each with its own ``--out``). The
 two configurations are no level of ``make signoff`` and its verdict does not
-read them. Both ran side by side, 1472 s and 1356 s:
+read them. Both ran side by side, 1472 s and 1356 s, and again by ``make
+density-signoff`` (1486 s and 1365 s) with the same markers:
 
 .. code-block:: text
 
