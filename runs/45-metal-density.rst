@@ -9,7 +9,8 @@ It changed no RTL, constraint, layout script, sign-off level or locked file.
 The layouts read are release 4.1's: release 3.1's stepping A (routed DEF
 SHA-256 ``61eaee5f...``) and stepping B with both changes (``9759c35e...``),
 the derivative's stepping A (``cf0f0240...``) and stepping B (``21718c28...``).
-The scripts and targets are those of commit ``54b74e0`` (``make density``
+The scripts and targets are those of commit ``54b74e0``, with ``776eeaa``'s
+fix of ``make density-windows`` (``make density``
 and ``make s-bench-figures``), run with ``THREADS=4``.
 
 Density rules by sign-off
