@@ -19,8 +19,9 @@ Ports
 Port p of a bus uses bits 16p+15:16p of ``in_data`` or ``out_data`` and bit p
 of the valid and start-of-cell buses. Timing budgets are the delay outside the
 block, counted from the mean clock arrival at the port registers, with a
-minimum of 0. Inputs are driven by sg13g2_buf_4 or weaker and every output
-sees at least 10 fF.
+minimum of 0 for inputs, and outputs held at least 0.55 ns past the mean clock
+arrival at every corner. Inputs are driven by sg13g2_buf_4 or weaker and every
+output sees at least 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +585,8 @@ Mode shift has ``test_mode`` and ``scan_en`` at 1, ``clk`` stopped and
 on rising edges of ``scan_clk``, and the functional outputs follow the chain
 contents. A capture is one ``scan_clk`` edge with ``scan_en`` at 0. The SRAMs
 are disabled while ``test_mode`` is 1, so the tables keep their contents.
+``clk`` may stop in any cycle, and the functional inputs are free until the
+scan session ends.
 
 A scan session leaves every register in an unknown state and must end with a
 reset. ``rst_n`` falls while ``test_mode`` is still 1, which resets the block

@@ -445,10 +445,13 @@ blocks build to the same target, so cells cross between blocks
 system-synchronously, and the target is stated in the integration notes. The
 earliest and latest clock arrival at the port registers are checked at both
 corners and in both steppings. The tree builder works to a skew of 0.15 ns,
-because routing and extraction add 0.1 to 0.17 ns to its own figure, and hold
-is repaired after detailed routing on the extracted wires, with a margin of
-0.1 ns at the fast corner, since estimates from global routes read it up to
-0.07 ns short.
+because routing and extraction add 0.1 to 0.17 ns to its own figure. Hold is
+repaired at the fast corner twice: on the placed design with a margin of
+0.1 ns, since placement estimates read hold slack up to 0.13 ns above the
+routed design's extraction on the hold-critical end points (run 27), and after
+detailed routing on the extracted wires with a margin of 0.05 ns, since that
+extraction reads at most 0.016 ns above sign-off's on the worst hundred hold
+end points (run 33).
 
 Clock gates (``cn_clock_gate`` on sg13g2_slgcp_1, test enable on ``scan_en``)
 switch every register group that loads at most one cycle in four (section
