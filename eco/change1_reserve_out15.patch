@@ -96,7 +96,7 @@ diff -ruN a/rtl/cn_running_adder.sv b/rtl/cn_running_adder.sv
 diff -ruN a/rtl/copynet.sv b/rtl/copynet.sv
 --- a/rtl/copynet.sv
 +++ b/rtl/copynet.sv
-@@ -160,7 +160,7 @@
+@@ -161,7 +161,7 @@
      .win_config    (win_config),
      .win_copies_m1 (win_copies_m1),
      .win_group     (win_group),

@@ -99,7 +99,7 @@ diff -ruN a/rtl/cn_translator.sv b/rtl/cn_translator.sv
 diff -ruN a/rtl/copynet.sv b/rtl/copynet.sv
 --- a/rtl/copynet.sv
 +++ b/rtl/copynet.sv
-@@ -206,6 +206,8 @@
+@@ -208,6 +208,8 @@
      .clk          (core_clk),
      .rst_n        (core_rst_n),
      .scan_en      (scan_en),

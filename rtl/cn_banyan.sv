@@ -1,6 +1,7 @@
 module cn_banyan (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [16*16-1:0] lane_data,
   input  logic [15:0]      lane_valid,
   input  logic [15:0]      lane_soc,
@@ -25,6 +26,7 @@ module cn_banyan (
       ) u_element (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .in_data   ({line_data[k][16*(i+8) +: 16], line_data[k][16*i +: 16]}),
         .in_valid  ({line_valid[k][i+8], line_valid[k][i]}),
         .in_soc    ({line_soc[k][i+8], line_soc[k][i]}),

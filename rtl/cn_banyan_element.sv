@@ -3,6 +3,7 @@ module cn_banyan_element #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [31:0] in_data,
   input  logic [1:0]  in_valid,
   input  logic [1:0]  in_soc,
@@ -81,9 +82,9 @@ module cn_banyan_element #(
     end
   end
 
-  // checked only once the reset is known to be released
+  // checked once the reset is known to be released, in functional mode
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       for (int y = 0; y < 2; y++) begin
         assert (!(select[y][0] && select[y][1]))
           else $error("banyan stage %0d: two cells meet at output %0d", STAGE, y);

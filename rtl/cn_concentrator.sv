@@ -1,6 +1,7 @@
 module cn_concentrator (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [16*16-1:0] cell_data,
   input  logic [15:0]      cell_valid,
   input  logic [15:0]      cell_soc,
@@ -29,6 +30,7 @@ module cn_concentrator (
       ) u_element (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .in_data   (line_data[k][32*i +: 32]),
         .in_valid  (line_valid[k][2*i +: 2]),
         .in_soc    (line_soc[k][2*i +: 2]),

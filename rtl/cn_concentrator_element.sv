@@ -3,6 +3,7 @@ module cn_concentrator_element #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [31:0] in_data,
   input  logic [1:0]  in_valid,
   input  logic [1:0]  in_soc,
@@ -64,9 +65,9 @@ module cn_concentrator_element #(
     end
   end
 
-  // inputs in port order with consecutive tags never meet
+  // inputs in port order with consecutive tags never meet (functional mode)
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(in_valid[0] && in_valid[1] && route[0] == route[1]))
         else $error("concentrator stage %0d: two cells meet at output %0d", STAGE, route[0]);
     end

@@ -311,9 +311,9 @@ module cn_queue
       .lane_soc    (lane_soc[2*m +: 2])
     );
 
-    // a row is read at least six cycles after its last write
+    // a row is read at least six cycles after its last write (functional mode)
     always_ff @(posedge clk) begin
-      if (rst_n && read) begin
+      if (rst_n && !test_mode && read) begin
         assert (!($past(write, 1) && $past(addr, 1) == addr)
                 && !($past(write, 2) && $past(addr, 2) == addr)
                 && !($past(write, 3) && $past(addr, 3) == addr)
@@ -349,7 +349,7 @@ module cn_queue
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && write) begin
+      if (rst_n && !test_mode && write) begin
         assert (!(arrival_newer[addr[7]] && read_active[2*m + addr[7]]
                   && read_row[2*m + addr[7]] == addr[6:3] && unread[addr[7]][addr[2:0]]))
           else $error("queue macro %0d: row %0h overwritten before its read", m, addr);
@@ -357,9 +357,10 @@ module cn_queue
     end
   end
 
-  // fifo order and occupancy
+  // fifo order and occupancy. The assertions of the design are checked in functional
+  // mode only: a scan session leaves every register free until its closing reset.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (used <= 9'(QUEUE_ENTRIES) && tail - head == used[7:0])
         else $error("queue pointers disagree: head %0d tail %0d used %0d", head, tail, used);
       if (arrival_event) begin

@@ -91,6 +91,7 @@ module copynet #(
   cn_concentrator u_concentrator (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .cell_data  (cell_data),
     .cell_valid (cell_valid),
     .cell_soc   (cell_soc),
@@ -182,6 +183,7 @@ module copynet #(
   cn_banyan u_banyan (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .lane_data  (lane_data),
     .lane_valid (lane_valid),
     .lane_soc   (lane_soc),
