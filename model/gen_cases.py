@@ -230,11 +230,19 @@ class Case:
         model = self.model
         model.set_mode(test_mode=True)
         model.known = False
+        # The functional inputs are free during a session, so they follow a random
+        # source of their own and the rest of the case stays as it was.
+        noise = random.Random("%s %d" % (self.name, len(self.stim)))
+
+        def inputs():
+            return dict(slot_sync=noise.getrandbits(1), valid=noise.getrandbits(PORTS),
+                        soc=noise.getrandbits(PORTS), data=[noise.getrandbits(16) for _ in range(PORTS)])
+
         for _ in range(shift):
-            self.cycle(scan_en=1)
-        self.cycle()
+            self.cycle(scan_en=1, **inputs())
+        self.cycle(**inputs())
         for _ in range(shift):
-            self.cycle(scan_en=1)
+            self.cycle(scan_en=1, **inputs())
         # these capture edges also load the synchroniser with the low reset
         for _ in range(2):
             self.cycle(rst_n=0)

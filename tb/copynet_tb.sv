@@ -544,12 +544,6 @@ module copynet_tb;
       sram_watch::test_mode = line_test;
       scan_en = stimulus[cycle][290];
       scan_in = scan_en ? 16'($urandom) : '0;
-      // The design's assertions hold in functional operation, and the shift
-      // leaves the registers in any state until the reset.
-      if (scan_en)
-        $assertoff;
-      else if (stimulus[cycle][289] == 1'b0)
-        $asserton;
       drive(stimulus[cycle]);
       #(cycle_ns * 0.3);
       if (scan_en && scan_out !== scan_out_before)
