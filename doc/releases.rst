@@ -701,10 +701,8 @@ used only with ``test_mode`` at 0, so scan does not reach them either.
   ``test_mode`` static and ``scan_en`` at 0 and take each clock gate as a
   load enable, so glitches on the gated clocks are covered only by sign-off's
   timing of the gate enables.
-- The RTL has no scan chains, so its scan session shifts nothing, and the
-  testbench switches the design's assertions off from the first shift cycle
-  to the reset. Only the routed netlist's run shows the tables kept through
-  random chain contents.
+- The RTL has no scan chains, so its scan session shifts nothing. Only the
+  routed netlist's run shows the tables kept through random chain contents.
 - The enable check reads the pins of the project's own SRAM models, which
   behave as the kit's functional model. A simulation with other macro models
   is not checked.

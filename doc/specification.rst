@@ -472,7 +472,10 @@ still 1, which resets every register with a reset at once, and two
 reset. ``test_mode`` and ``scan_en`` then fall with ``rst_n`` still low, so
 the internal reset never releases, and ``clk`` runs at least two cycles
 before ``rst_n`` rises. The testbench's scan session run follows this order
-and reads back every table entry that it wrote before the session.
+and reads back every table entry that it wrote before the session. The
+design's assertions state properties of functional operation and are checked
+only while ``test_mode`` is 0, since a session leaves the registers that they
+judge free, and the run keeps them enabled throughout.
 
 Clock gating
 ============
