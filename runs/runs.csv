@@ -44,3 +44,4 @@ run,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),GR overflo
 43-derivative-clock-tree,ADMIT_WINDOW 8; the derivative with change 2,the derivative's clock tree: trees priced at the tree stage and three layouts routed on release 4.0's placement,0.123,0.000,0.091,0,0,,,,"inverters alone with leaves of 6 (estimate -2.15 mW); layout 1 failed fanout (9 on a tree net), layout 2 skew 0.426 ns over 0.419; layout 3 taken: 77.71 mW at 8.51 ns (release 4.0: 79.97), 88.17 mW at 7.50 ns, skew 0.388 ns, setup +0.123 ns at 7.50 ns by sign-off --only slack,clocks,electrical,power; release 3.1's routed DEF unchanged"
 44-release-4-1,ADMIT_WINDOW 8; the derivative with change 2,release 4.1: both dies' ten levels from a fresh clone of beaabfb with an empty home,0.123,0.000,0.091,0,0,1218997,0.593,56540,"make signoff --record alone: every whole run passed (99 min); --release SIGNOFF PASS on all ten (31 each, 20 faults planted and caught; copynet-b ended once by the out-of-memory killer with three runs at once and run again two at a time); release 3.1's routed DEFs byte for byte; derivative 77.71 mW at 8.51 ns, 88.17 mW at 7.50 ns, skew 0.388 ns"
 45-metal-density,ADMIT_WINDOW 8; both dies of release 4.1,"sign-off's DRC with the kit's density rules on both released stepping A layouts, fill's bound on timing, the derivative's bench figures",,,,,"density minimums only (no maximum, no other rule)",,,,"no layer above a maximum; Metal2 to Metal5 under the 25% window minimum inside both dies (least 8.8%), every metal and TopMetal1/2 under the global minimum, Activ by 1.0 and 0.3 points; stepping B moves no figure by more than 0.47 points; chip fill at 0.42 um bounds 7.50 ns setup at -2.3/-3.5 ns, kept 5 um at -0.03/-0.28 ns, hold +0.025/+0.034 ns at 5 um: the block's own fill is open; derivative bench 100% lines and branches, 28 of 30 and 16 of 20 mutants on both steppings"
+46-release-4-2,ADMIT_WINDOW 8; both dies,"release 4.2: the design's assertions in functional mode only, both dies' ten levels from a fresh clone of 1822ac4 with an empty home",0.123,0.000,0.091,0,0,1218997,0.593,56540,"scansession with the assertions on fails on release 4.1's RTL of every level and passes on 4.2's; synthesized netlists and the six routed DEFs byte for byte release 4.1's; make signoff --record 97 min, every whole run passed but copynet-s-fast, whose mutant bench could not start its script (Text file busy) and which passed when run again; --release SIGNOFF PASS on all ten (31 each, 20 faults); runs/signoff.csv unchanged"
