@@ -47,18 +47,24 @@ figures that the last release run wrote.
      - 44
      - the derivative's clock tree by plan, workload power judged at every level
      - 10
+   * - 4.2
+     - ``1822ac4``
+     - 46
+     - the design's assertions checked in functional mode only; release 4.1's
+       netlists and layouts
+     - 10
 
 Building a release
 ------------------
 
 Each release rebuilds from its own commit. In a clone::
 
-    git checkout beaabfb
+    git checkout 1822ac4
     make signoff THREADS=4 SIGNOFF_ARGS=--record
 
-rebuilds the release (here 4.1) and its whole sign-off as its run did, and
+rebuilds the release (here 4.2) and its whole sign-off as its run did, and
 ``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv`` anew. The other
-releases are built the same way from ``ba9c421``, ``668c820``, ``0b4d258``, ``7e383cb`` and
+releases are built the same way from ``beaabfb``, ``ba9c421``, ``668c820``, ``0b4d258``, ``7e383cb`` and
 ``ac94adb``. Sign-off refuses ``--record`` and ``--release`` in one run, so the
 release bars are judged afterwards, one run for each level. From release 4.0
 ``make signoff-release`` starts these runs, ``RELEASE_JOBS`` at a time. At
@@ -621,8 +627,9 @@ are given in that order. The derivative's stepping B carries change 1 alone.
 Open and weak items
 -------------------
 
-These stand at release 4.1, with run 45's density measurement and the
-derivative's bench figures, which changed no layout.
+These stand at release 4.2 (run 46), whose layouts are release 4.1's, with
+run 45's density measurement and the derivative's bench figures, which
+changed no layout.
 
 Scan test. Stuck-at fault coverage needs an ATPG tool, and none is installed
 here, so the block has no pattern set and no coverage figure. The scan design
@@ -697,6 +704,10 @@ used only with ``test_mode`` at 0, so scan does not reach them either.
   residual, after the clock mux select's arc was cut, has no found cause. The
   model check runs at the period of the flow's constraints (7.50 ns), and the
   mode constraints are written and checked at both grades.
+- Sign-off's mutant bench once could not start its script ("Text file
+  busy") in run 46, so that ``copynet-s-fast`` ended in ERROR with every
+  other check passed; the level passed when run again. A whole run can
+  therefore end in ERROR without a fault of the design.
 - The equivalence proofs of the revision and of the mutation survivors hold
   ``test_mode`` static and ``scan_en`` at 0 and take each clock gate as a
   load enable, so glitches on the gated clocks are covered only by sign-off's
@@ -774,3 +785,25 @@ skew over every sink is 0.388 ns (0.419 ns), its least setup margin at 7.50
 ns +0.123 ns (+0.140 ns), on the queue's tag array window, its hold +0.091 ns
 (+0.081 ns), change 1's room 2.93 ns (3.31 ns) and stepping B 21 gates as
 before. The tables of figures above carry both columns.
+
+Release 4.2
+-----------
+
+Release 4.2 is commit ``1822ac4`` (run 46). The design's assertions (the
+queue's FIFO order and occupancy, its macros' read-after-write and
+overwrite checks, and the concentrator's and banyan's meeting checks) are
+checked only while ``test_mode`` is 0, and the testbench keeps them enabled
+through its scan session run, whose functional inputs are random while the
+session lasts; the run passes on every level's RTL (run 46). The
+interface now says that ``clk`` may stop in any cycle and that the
+functional inputs are free until the session ends, and gives the outputs'
+hold beside the input budgets' minimum, and the specification states both
+hold repair margins of the flow.
+
+Synthesis ignores the change: every synthesized netlist and all six routed
+DEFs are byte for byte release 4.1's, and every figure that the ``--record``
+runs wrote is the same. ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a
+fresh clone with an empty home directory passed every whole run but one in
+97 minutes; ``copynet-s-fast`` ended in ERROR when sign-off's mutant bench
+could not start its script, and passed when run again. The ``--release``
+runs then passed on all ten levels with every fault planted and caught.
